@@ -39,6 +39,7 @@ if { $::env(CORNER) eq "slow" } {
 
   # Edge pins by layer
   set limits [dict create]
+  set pin_rects [dict create]
   set in_obs 0
   set layer ""
   foreach line $lines {
@@ -49,6 +50,7 @@ if { $::env(CORNER) eq "slow" } {
       continue
     }
     if { !$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] } {
+      dict lappend pin_rects $layer [list $x1 $y1 $x2 $y2]
       if { ![dict exists $limits $layer] } {
         dict set limits $layer [list 0.0 0.0 $width $height]
       }
@@ -60,6 +62,85 @@ if { $::env(CORNER) eq "slow" } {
       dict set limits $layer [list $left $bottom $right $upper]
     }
   }
+
+  # Routed shapes in the pin bands
+  # A port net's wire may jog beside its pin inside the band that the clipped
+  # obstruction leaves open, and the chip's router would then touch it. Every
+  # routed shape in a band that lies outside the pins is kept as an
+  # obstruction of its own.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band_rects [dict create]
+  proc band_shape { layer x1 y1 x2 y2 } {
+    upvar #0 limits limits pin_rects pin_rects band_rects band_rects width width height height
+    if { ![dict exists $limits $layer] } { return }
+    lassign [dict get $limits $layer] left bottom right upper
+    set bands [list \
+      [list $right 0.0 $width $height] [list 0.0 0.0 $left $height] \
+      [list 0.0 $upper $width $height] [list 0.0 0.0 $width $bottom]]
+    foreach band $bands {
+      lassign $band bx1 by1 bx2 by2
+      set cx1 [expr { max($x1, $bx1) }]
+      set cy1 [expr { max($y1, $by1) }]
+      set cx2 [expr { min($x2, $bx2) }]
+      set cy2 [expr { min($y2, $by2) }]
+      if { $cx2 <= $cx1 || $cy2 <= $cy1 } { continue }
+      set inside 0
+      if { [dict exists $pin_rects $layer] } {
+        foreach rect [dict get $pin_rects $layer] {
+          lassign $rect px1 py1 px2 py2
+          if { $cx1 >= $px1 - 1e-6 && $cy1 >= $py1 - 1e-6 && $cx2 <= $px2 + 1e-6 && $cy2 <= $py2 + 1e-6 } {
+            set inside 1
+            break
+          }
+        }
+      }
+      if { !$inside } {
+        dict lappend band_rects $layer [list $cx1 $cy1 $cx2 $cy2]
+      }
+    }
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  proc band_box { layer box dx dy } {
+    set dbu $::dbu
+    band_shape $layer \
+      [expr { ($dx + [$box xMin]) / double($dbu) }] [expr { ($dy + [$box yMin]) / double($dbu) }] \
+      [expr { ($dx + [$box xMax]) / double($dbu) }] [expr { ($dy + [$box yMax]) / double($dbu) }]
+  }
+  proc band_object { object block_via } {
+    if { [$object isVia] } {
+      set via [$object getTechVia]
+      if { $via eq "NULL" } { set via [$object $block_via] }
+      lassign [$object getViaXY] vx vy
+      foreach box [$via getBoxes] {
+        band_box [[$box getTechLayer] getName] $box $vx $vy
+      }
+    } else {
+      band_box [[$object getTechLayer] getName] $object 0 0
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      $path_iterator begin $wire
+      while { [$path_iterator getNextPath $path] } {
+        while { [$path_iterator getNextShape $path_shape] } {
+          band_object [$path_shape cget -shape] getVia
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        band_object $sbox getBlockVia
+      }
+    }
+  }
+  set band_count 0
+  dict for {layer rects} $band_rects {
+    incr band_count [llength $rects]
+  }
+  puts "abstract: $band_count routed shapes in the pin bands kept as obstructions"
 
   # Obstructions clipped
   set output {}
@@ -83,6 +164,15 @@ if { $::env(CORNER) eq "slow" } {
         lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
       }
       continue
+    }
+    if { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      dict for {band_layer rects} $band_rects {
+        lappend output "    LAYER $band_layer ;"
+        foreach rect $rects {
+          lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+        }
+      }
+      set in_obs 0
     }
     lappend output $line
   }
