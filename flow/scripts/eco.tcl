@@ -69,7 +69,8 @@ proc buffer_far_clock_sinks { reach } {
     set sum_y 0
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if { ![$iterm isInputSignal] || [string match clkbuf_* [$sink getName]] } {
+      if { ![$iterm isInputSignal] || [string match clkbuf_* [$sink getName]]
+           || [string match clkload_* [$sink getName]] } {
         continue
       }
       lassign [$sink getLocation] sink_x sink_y
@@ -97,6 +98,60 @@ proc buffer_far_clock_sinks { reach } {
     incr inserted
   }
   puts "Buffers for far clock sinks: $inserted"
+}
+
+# Pins still over their slew or load limit
+# repair_design passes over some long nets that the extraction shows over
+# the limit (a buffer 1.2 mm from its loads, and a scan link of 1 mm from a
+# register that has no larger size, in the second round of S5's trial), so
+# each such net gets a strong buffer beside its driver. Pads, macros and
+# clock nets are left out.
+proc drive_electrical_violators { buffer } {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { $pin eq "" } {
+      continue
+    }
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if { [string match u_pad_* [$inst getName]] || [[$inst getMaster] isBlock]
+         || [[$inst getMaster] isPad] || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    dict set drivers [$net getName] $inst
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  set index 0
+  dict for {name inst} $drivers {
+    while { [$block findInst eco_drive_$index] ne "NULL" } {
+      incr index
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer -net [get_nets $name] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    incr inserted
+  }
+  puts "Buffers for electrical misses: $inserted"
 }
 
 # ============================================================================
@@ -178,6 +233,7 @@ if { $step in {repair test} } {
   if { $step eq "repair" } {
     buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)
     repair_design
+    drive_electrical_violators sg13g2_buf_8
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
