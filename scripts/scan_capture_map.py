@@ -203,11 +203,13 @@ def main():
     # way in the channel's own view, under the block's instance path.
     elements = []
     unmatched = []
+    unobserved = []
     used = {}
     for c in range(4):
         halves = half_periods(chains[c])
         last = halves[-1] if halves else 0
-        for (kind, name, edge, inversion), half in zip(chains[c], halves):
+        edges = [edge for kind, name, edge, inversion in chains[c]]
+        for position, ((kind, name, edge, inversion), half) in enumerate(zip(chains[c], halves)):
             if kind == "block":
                 block, flop = name.split("/", 1)
                 level, prefix = channel, block + "."
@@ -228,9 +230,16 @@ def main():
             # period after the rising one.
             load_cycle = (half + 2) // 2
             unload_sample = (half % 2 + last - half) // 2
+            # A rising-edge flop ahead of a falling-edge one loses its capture.
+            # The falling-edge flop takes its own D on the capture pulse's
+            # falling edge, and the first unload rising edge then overwrites
+            # the rising-edge flop, so its sample holds its successor's value.
+            observed = not (edge == "rise" and edges[position + 1:position + 2] == ["fall"])
+            if not observed:
+                unobserved.append(name)
             elements.append({
                 "chain": c, "name": name, "edge": edge, "registers": registers,
-                "load_back": load_cycle, "unload": unload_sample,
+                "observed": observed, "load_back": load_cycle, "unload": unload_sample,
                 "inversion_in": inversion, "inversion_out": (tails[c] + inversion) % 2,
             })
 
@@ -258,13 +267,22 @@ def main():
                 if not any((prefix + select, bit) in used for select, bit in group):
                     missing += [f"{prefix}{select}[{bit}]" for select, bit in group]
 
+    # Each unload sample carries exactly one observed flop
+    samples = {}
+    for e in elements:
+        if e["observed"]:
+            samples.setdefault((e["chain"], e["unload"]), []).append(e["name"])
+    for (c, sample), names in samples.items():
+        if len(names) > 1:
+            sys.exit(f"FAIL  chain {c} unload sample {sample} holds {' '.join(names)}")
+
     load_cycles = max(e["load_back"] for e in elements)
     unload_cycles = max(e["unload"] for e in elements) + 1
 
     # Element table
     with open(args.table, "w") as handle:
         for e in elements:
-            compared = 1 if e["registers"] else 0
+            compared = 1 if e["registers"] and e["observed"] else 0
             rtl_name = f"{e['registers'][0][0]}[{e['registers'][0][1]}]" if e["registers"] else "-"
             handle.write(f"{e['chain']} {load_cycles - e['load_back']} {e['unload']} "
                          f"{e['inversion_in']} {e['inversion_out']} {compared} {e['name']} {rtl_name}\n")
@@ -343,7 +361,8 @@ def main():
         handle.write(f"merged {len(merged)}\n")
         for e in merged:
             handle.write(f"  {e['name']} : {' '.join(f'{s}[{b}]' for s, b in e['registers'])}\n")
-        for title, items in (("unmatched_flops", unmatched), ("loose_flops", loose),
+        for title, items in (("unmatched_flops", unmatched), ("unobserved_flops", unobserved),
+                             ("loose_flops", loose),
                              ("duplicated_flops", duplicated),
                              ("rtl_without_flop", missing),
                              ("rtl_constant", [f"{s}[{b}]={v}" for s, b, v in constants]),
@@ -357,6 +376,9 @@ def main():
           f"{len(loose)} outside the chains")
     print(f"note  RTL register bits without a flop: {len(missing)} held at reset, "
           f"{len(constants)} set to their constant, {len(dropped)} without fanout")
+    for name in unobserved:
+        print(f"note  capture not compared  {name}  rising-edge flop ahead of a falling-edge flop, "
+              f"its captured value never reaches the scan output")
 
 
 if __name__ == "__main__":
