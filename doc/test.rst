@@ -149,6 +149,17 @@ pattern and a random pattern through every chain at 25 MHz on the placed
 database in CI, without timing, and ``scripts/scan_capture.sh`` loads a
 random state, applies one capture cycle and unloads on the final netlists.
 
+One flop of chain 0 has no capture coverage. The last flop of channel 0's
+segment (``profile_base_1[11]_reg``, position 1,140) feeds the falling-edge
+pair. On the capture pulse it takes its D at the rising edge, and the
+falling-edge flop behind it then takes its own D, so the first unload edge
+overwrites the captured bit before it moves on. Its load and shift are
+checked, and the capture check lists it as not compared. Only the flop's D
+path, a plain copy of ``prof_lo_q[11]``, goes unobserved. A lockup latch
+open while the clock is low, between the block's scan_out and the pair,
+would recover it. It is not in this release, because chain 0 must start
+with channel 0's block and the pair follows it.
+
 7. IDCODE
 =========
 
