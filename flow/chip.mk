@@ -142,7 +142,7 @@ export GROUTE_REPAIR       := 0
 # ----------------------------------------------------------------------------
 # Repair rounds on the extracted, routed database, for the last misses
 # A round routes only the nets that it changed.
-export ECO_ROUNDS          := 2
+export ECO_ROUNDS          := 3
 export ECO_SETUP_MARGIN    := 0.03
 export ECO_HOLD_MARGIN     := 0.03
 export CLOCK_SINK_REACH    := 300

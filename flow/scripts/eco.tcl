@@ -100,12 +100,13 @@ proc buffer_far_clock_sinks { reach } {
   puts "Buffers for far clock sinks: $inserted"
 }
 
-# Pins still over their slew or load limit
-# repair_design passes over some long nets that the extraction shows over
-# the limit (a buffer 1.2 mm from its loads, and a scan link of 1 mm from a
-# register that has no larger size, in the second round of S5's trial), so
-# each such net gets a strong buffer beside its driver. Pads, macros and
-# clock nets are left out.
+# Pins over their slew or load limit
+# repair_design on the routed database sees the extraction on old nets and
+# no wire on new ones. It passed over a buffer 1.2 mm from its loads, and in
+# S5's first round it left buffers of the smallest size far from their
+# drivers (-1.07 ns setup, 77 pins over). Each net that the extraction shows
+# over a limit gets a strong buffer beside its driver instead. Pads, macros
+# and clock nets are left out.
 proc drive_electrical_violators { buffer } {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -231,9 +232,8 @@ if { $step in {repair test} } {
   routing_adjustments
   global_route -start_incremental
   if { $step eq "repair" } {
-    buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)
-    repair_design
     drive_electrical_violators sg13g2_buf_8
+    buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
