@@ -220,8 +220,8 @@ can be set up while results are read.
 7. Errata
 =========
 
-The weaknesses below are known from the RTL and are not corrected in this
-design. Each has a workaround for the host or the board.
+The weaknesses below are known from the RTL and the pad cells, and are not
+corrected in this design. Each has a workaround for the host or the board.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +275,11 @@ design. Each has a workaround for the host or the board.
      - Take snapshots for functional use with TEST_MODE low. A test-mode
        pattern that captures samples must find word 0 by its content within
        three words, as the chip testbench does.
+   * - E5
+     - TDO's tri-state pad (sg13g2_IOPadTriOut16mA) has delay tables up to
+       10 pF, and its pad pin adds 0.25 pF of its own to the 10 pF board
+       load, so TDO's delay at the full board load lies 2.5% beyond the
+       tables. Every tri-state pad of the kit ends at 10 pF. Sign-off lists
+       it as open, and the 25 ns TDO budget is met on the extrapolated delay.
+     - Keep the board's load on TDO, trace and the next device's TDI
+       together, at 9.75 pF or less, where the pad's tables hold.

@@ -123,7 +123,7 @@ Each chain k starts with channel k's block, as ``rtl/obb_core.sv`` connects
 them (SCAN_IN[k] drives the scan_in of ``u_core.g_channel[k].u_channel``), and
 continues from the block's scan_out through the chip's flops to the gate in
 front of SCAN_OUT[k]. The table below was traced from the routed databases of
-``make signoff`` at commit 4ae3800 (run S4). Each channel segment holds 1,140
+``make signoff`` at commit 1133b6b (run S7). Each channel segment holds 1,140
 flops.
 
 ===== ======= ======== ====== ======= ====== ==============================
@@ -170,21 +170,16 @@ five TCK cycles with TMS high) loads IDCODE into the instruction register,
 and a 32-bit DR scan shifts the value out of TDO least significant bit
 first.
 
-8. Open items at run S2
-=======================
+8. Timing in the test modes
+===========================
 
-Sign-off of run S2 left the misses below in the test modes, listed in
-``signoff/pending``. They bear on the tester timing of section 3.
+Run S7 meets setup and hold in shift and capture at every corner, with the
+tester timing of section 3. Its worst figures are these.
 
 ================================ ===========================================
-item                             figure at S2
+item                             figure at S7
 ================================ ===========================================
-SCAN_OUT[1] clock to out         1.193 ns over the 12 ns budget at the slow
-                                 corner in shift and capture, from the last
-                                 flop of chain 1 (prof_lo[4])
-hold of one scan link            -0.105 ns at the fast corner in shift and
-                                 capture, u_capture slot0[34] to slot0[41]
-hold through the channel pins    -1.347 ns at slow in shift and capture in
-                                 the flat timing check, on scan links into
-                                 and out of the channel blocks
+setup, shift and capture         +0.311 ns at the slow corner
+hold, shift                      +0.030 ns at the fast corner
+hold, capture                    +0.030 ns at the fast corner
 ================================ ===========================================

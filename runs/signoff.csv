@@ -8,23 +8,23 @@ channel,excepted_endpoints,0
 channel,exceptions,6
 channel,hold_slack_ns,0.083389
 channel,period_ns,7.142
-channel,power_mw,3.81299
+channel,power_mw,3.813
 channel,setup_slack_ns,0.116081
 channel,synth_cells,8304
 channel,timed_endpoints,10362
 channel,wire_length_um,414837
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,396051
+chip,cell_area_um2,399050
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
 chip,excepted_endpoints,18848
 chip,exceptions,28
-chip,hold_slack_ns,-0.018557
+chip,hold_slack_ns,0.030068
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,45.5601
-chip,setup_slack_ns,0.103612
+chip,power_mw,45.8625
+chip,setup_slack_ns,0.156501
 chip,synth_cells,13849
 chip,timed_endpoints,31162
-chip,wire_length_um,2.7329e+06
+chip,wire_length_um,2.69527e+06

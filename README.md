@@ -9,20 +9,27 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S4)](runs/chip_final.png)
+![Routed chip (run S7)](runs/chip_final.png)
 
-The picture shows the routed chip of run S4 with its seal ring (fill left
+The picture shows the routed chip of run S7 with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran at commit 4ae3800 in a
-fresh clone (runs S3 and S4, record runs/007-closure.rst). The channel (S3)
-passes every check but rebuilt, whose views were committed after the run
-from its build; on that build rebuilt passes. The chip (S4) gives SIGNOFF
-FAIL; every miss stands in `signoff/pending` with its figure.
+Release 1.0 (tag v1.0). `make signoff` ran at commit 1133b6b in a fresh
+clone, with the build of the stages whose inputs were unchanged taken over
+from the run before (runs S5 and S7, record runs/008-release.rst).
+
+| level | verdict | open |
+|---|---|---|
+| channel | **SIGNOFF PASS** (S5, checked again at S7) | none |
+| chip | SIGNOFF OPEN (S7), not signed off | TDO pad load, routing layer (tool) |
+
+The chip is not signed off. Its two open items stand in `signoff/pending`
+with their reasons, and `signoff run --release` fails on them (section
+Release in runs/008-release.rst).
 
 ## RTL freeze
 
@@ -37,30 +44,34 @@ The outline of this freeze is:
 
 ## Targets and results
 
-Each figure names the run and commit that produced it. Runs are listed in
-runs/README.rst; S1 and S2 are whole `signoff run`s.
+Each figure names the run that produced it. Runs are listed in
+runs/README.rst. S5 is the channel's and S7 the chip's whole `signoff run`
+of the release; the project checks ran on S7's layout in the same
+`make signoff` at 1133b6b.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S1 at 7428dd6 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms excluded) | S1; CI at 35b9de6 |
-| mutants | 26 of 30, 14 of 20 in control | chip 30 of 30, 20 of 20; channel 28 of 30, 19 of 20 | CI at 35b9de6; S1 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.172 ns setup (func, slow), +0.053 ns hold (fast) | S1 |
-| chip setup, func, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | -2.321 ns at 22 endpoints, on SCAN_IN into the scan data pins; -0.734 ns flop to flop (est_req into the bank request registers) | S2 at 35b9de6 |
-| chip hold, every mode and corner | slack >= 0 | func +0.008 ns (fast); shift and capture -0.105 ns at one scan link | S2 |
-| flat timing through the channel netlists | slack >= 0 | func -2.321 ns setup at slow, +0.008 ns hold; shift and capture -1.347 ns hold at slow on scan links through the channel pins | scripts/flat_timing.sh on S1 and S2 |
-| power, sign-off workload at 140 MHz | reported | chip 46.2 mW with four channels of 3.80 mW each | S2, S1 |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.053%; chip grid 0.758% (S2); chip grid at the channel pins 0.15 to 0.22%, at most 0.265% together | S1, S2, scripts/check_power.py |
-| supply rings and pad connections | within the technology LEF's DC limits | core ring 0.014, pad connections 0.076, worst of every supply segment 0.514 of the limit | scripts/check_power.py on S2 |
-| 4-cycle read latency in sign-off timing | every stage single-cycle with slack >= 0 | every stage of every bank met, tightest edge 1 to 2 at +0.770 ns (bank 1) | scripts/check_latency.tcl on S2 |
-| SRAM clock pins on their output registers' branch | one branch | all ten SRAMs on their registers' branch, within 0.033 ns at slow | scripts/clock_report.tcl on S2 |
-| scan | four chains, 25 MHz | four chains of 1,675 to 2,346 flops, within one channel segment (1,140); a 0011 and a random pattern shift through all four | scripts/scan_shift.sh, CI at 35b9de6 |
-| starting utilization | 53% | 52.9% | floorplan check, CI at 35b9de6 |
-| north-east keep-out | empty | empty of cells and wires, hard blockage on every layer | floorplan check on the placed chip (CI) and on R4 |
-| DRC and LVS | clean, no waiver | channel clean (S1); chip LVS clean; chip DRC 3 density windows below 25% (Metal1 once, Metal2 twice over the channels) | S1, S2 |
-| GDS with pad ring, seal ring and fill | delivered | both levels; chip 403 cells with seal ring and fill | R4 |
-| size | about 31,000 cells | 47,670 at both levels (13,839 synthesized at the chip, 8,465 a channel; 21,902 placed at the chip with tree, repair and ties) | S1, S2 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S7 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S7 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms excluded) | S5, S7 |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | S5, S7 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.116 ns setup (slow), +0.083 ns hold (fast) | S5 |
+| chip setup, every mode, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | func +0.157 ns, shift and capture +0.311 ns | S7 |
+| chip hold, every mode and corner | slack >= 0 | +0.030 ns (fast, func, shift and capture) | S7 |
+| flat timing through the channel netlists | slack >= 0 | met in every mode and corner | scripts/flat_timing.sh on S7 |
+| power, sign-off workload at 140 MHz | reported | chip 45.86 mW with four channels of 3.81 mW each | S7, S5 |
+| static IR drop | 2% chip, 1% channel, 3% together | chip 0.72%, channel 0.053%; at most 0.27% together at the channel pins | S7, S5, scripts/check_power.py |
+| supply rings and pad connections | within the technology LEF's DC limits | core ring 0.014, pad connections 0.074, worst of every supply segment 0.384 of the limit | scripts/check_power.py on S7 |
+| 4-cycle read latency in sign-off timing | every stage single-cycle with slack >= 0 | every stage of every bank met | scripts/check_latency.tcl on S7 |
+| SRAM clock pins on their output registers' branch | one branch | **missed**: 7 of 10 SRAMs (8 clock pins) sit one buffer below their branch, behind an ECO clock buffer; timing is met | scripts/clock_report.tcl on S7 |
+| scan | four chains, 25 MHz | four chains of 1,908 to 1,909 flops, each starting at its channel block; shift and capture checked on the final netlists | scripts/scan_shift.sh and scripts/scan_capture.sh on S7 |
+| starting utilization | 53% | 52.9% | floorplan check on S7 |
+| north-east keep-out | empty | empty of cells and wires, hard blockage on every layer | floorplan check on S7 |
+| DRC and LVS | clean, no waiver | clean at both levels | S5, S7 |
+| electrical (slew, load, fanout) | within Liberty and SDC limits | channel met; chip met but for TDO's pad pin, 10.25 pF against its tables' 10 pF | S5, S7 |
+| clock slew at typ | at most 150 ps | channel met; chip 115.4 ps | S5, S7 |
+| GDS with pad ring, seal ring and fill | delivered | both levels, in build/release with MANIFEST.txt | S7 |
+| size | about 31,000 cells | 47,036 at both levels (13,849 synthesized at the chip, 8,304 a channel; 22,422 placed at the chip) | S5, S7 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -123,28 +134,32 @@ order, the bond diagram and the global-route overflow map.
 | doc/test.rst | scan chains, shift and capture settings, test clock and IDCODE |
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | runs/README.rst | table of runs and their records |
+| CHANGES.md | release notes |
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. Closed since
-S2 (run 007): func setup (+0.104 ns at slow), SCAN_OUT timing, antennas,
-density, equiv, rtl registers and resets, congestion (0 global-route
-overflow). Open at S4:
+Every sign-off miss stands in `signoff/pending` with its reason. Open at S7:
 
-- **Hold in shift and capture:** -0.019 ns on one scan link. The test-mode
-  ECO steps added after S4 were not yet run through to a sign-off.
-- **Electrical:** 21 slew and 29 load misses at slow, and 4 clock pins at
-  up to 219.7 ps at typ. The ECO now starts a round on them and buffers far
-  clock sinks; not yet run through to a sign-off.
-- **LVS:** 3 chip Metal3 wires touch channel wires in the open pin band of
-  the channel abstract. The abstract should carry the channel's own shapes in
-  that band as obstructions.
-- **gatesim:** test=workload and test=wander fail from seed 3 on the final
-  netlist only; cause not found.
-- **rebuilt and levels:** views committed after S3 and S4.
+- **TDO pad load (electrical):** the TDO pad's pin carries the specified
+  10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
+  Every tri-state pad of the kit ends there, and TDO must be tri-state.
+  Erratum E5 of the integration notes budgets the board at 9.75 pF.
 - **Routing layers (tool):** the chip's ports sit on the bond pads'
-  TopMetal2, where the package bonds and LVS labels the pins; the floorplan
-  check stands in.
-- **Project checks:** the floorplan check of S4 ran the script before its
-  TEST_MODE buffer fix (fixed at 40ac26d); flat timing and scan capture
-  failed at S4 and were not analysed.
+  TopMetal2, where the package bonds and LVS labels the pins. Tried again
+  with signoff 1.6d on S4 and S6. The floorplan check's chip_layers item
+  (0 signal nets on TopMetal2) stands in.
+- **SRAM clock branches:** the ECO's far clock-sink buffering took the
+  tree's own SRAM branch buffers (sram_clkbuf_*) for far registers and put
+  them behind a new buffer, so 8 SRAM clock pins of banks 0 to 5 and the
+  profile memory no longer share a buffer with their output registers. The
+  clock report fails on them; sign-off timing, the read-latency check and
+  flat timing all pass. S7 left the SRAMs themselves out of that buffering,
+  which was not enough; limiting it to registers is the fix, not yet run.
+- **Scan capture coverage:** the last flop of channel 0's segment feeds the
+  TAP's falling-edge pair, so its captured value never reaches SCAN_OUT
+  (test notes, section 6). The capture check lists it as not compared.
+- **Simulation reset:** from random start values the clk-domain reset
+  synchronizer may start asserted, and then the gated channel datapath sees
+  no reset edge in simulation. The chip bench holds TEST_MODE high across
+  the power-on reset edge for that reason (run 008, section 1). Silicon
+  clears those flops by the reset's level.
