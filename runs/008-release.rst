@@ -199,3 +199,18 @@ keep-out, chains pass
 ================ ======== ==================================================
 
 Each check's failing case failed as it should.
+
+8. Release 1.0
+==============
+
+The release bars were run at commit 1634c9f on S7's build, one level a
+session, with ``signoff run ... --release``::
+
+    SIGNOFF PASS channel: 28 passed; not applicable: lock, frozen, macros, levels, goals, faults
+    SIGNOFF FAIL chip (not signed off): 29 passed; failed: routing, electrical; not applicable: lock, frozen, faults
+
+The chip fails the release bars on its two pending rows, which the release
+run does not accept as open: routing:top_layer (a tool row) and the TDO
+pad's load (section 6). Release 1.0 is tagged with the chip not signed off,
+and the README says so. ``make release`` built the hand-off folder of S7 with
+26 files and its manifest.

@@ -28,8 +28,9 @@ from the run before (runs S5 and S7, record runs/008-release.rst).
 | chip | SIGNOFF OPEN (S7), not signed off | TDO pad load, routing layer (tool) |
 
 The chip is not signed off. Its two open items stand in `signoff/pending`
-with their reasons, and `signoff run --release` fails on them (section
-Release in runs/008-release.rst).
+with their reasons, and `signoff run --release` at 1634c9f gives SIGNOFF
+PASS for the channel and SIGNOFF FAIL for the chip on those two rows
+(runs/008-release.rst, section 8).
 
 ## RTL freeze
 
