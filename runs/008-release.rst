@@ -125,8 +125,8 @@ at S7. Sign-off timing, the read-latency check and flat timing pass on S7.
 6. Routing layers and the TDO pad
 =================================
 
-The routing:top_layer row was tried again with signoff 1.6d, on S4 and on
-S6, with the same result: 24 pad nets reported on TopMetal2, where their only
+The routing:top_layer row was tried again with signoff 1.6d, on S4, S6 and
+S7, with the same result: 24 pad nets reported on TopMetal2, where their only
 shapes are the kit I/O cells' pad pins and the bond pads. The row stays a
 tool row, and the floorplan check's chip_layers item (0 signal nets on
 TopMetal2) stands in.

@@ -147,7 +147,7 @@ Every sign-off miss stands in `signoff/pending` with its reason. Open at S7:
   Erratum E5 of the integration notes budgets the board at 9.75 pF.
 - **Routing layers (tool):** the chip's ports sit on the bond pads'
   TopMetal2, where the package bonds and LVS labels the pins. Tried again
-  with signoff 1.6d on S4 and S6. The floorplan check's chip_layers item
+  with signoff 1.6d on S4, S6 and S7. The floorplan check's chip_layers item
   (0 signal nets on TopMetal2) stands in.
 - **SRAM clock branches:** the ECO's far clock-sink buffering took the
   tree's own SRAM branch buffers (sram_clkbuf_*) for far registers and put
