@@ -119,7 +119,7 @@ STAMP_floorplan := flow/scripts/common.tcl flow/scripts/floorplan_$(LEVEL).tcl $
                    $(EXTRA_LEFS) $(EXTRA_LIBS_SLOW)
 STAMP_scan      := flow/scripts/common.tcl flow/scripts/scan_swap.tcl
 STAMP_pdn       := flow/scripts/common.tcl flow/scripts/pdn_$(LEVEL).tcl
-STAMP_place     := flow/scripts/common.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+STAMP_place     := flow/scripts/common.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl \
                    $(SCAN_SEGMENT_FILES)
 STAMP_views     := flow/scripts/common.tcl flow/scripts/abstract.tcl
 STAMP_route     := flow/scripts/common.tcl flow/scripts/route.tcl
@@ -136,7 +136,7 @@ SETTINGS_floorplan := SIGNOFF_MODE SDC_FILE DIE_AREA CORE_AREA $(FLOORPLAN_SETTI
 SETTINGS_scan      := SCAN_ENABLE_PINS
 SETTINGS_pdn       := $(PDN_SETTINGS)
 SETTINGS_place     := BUFFER_PORTS STATIC_PORTS SCAN_IN_PINS SCAN_OUT_PINS SCAN_BUCKET SCAN_SEGMENT_FILES \
-                      SETUP_MARGIN PLACE_DENSITY ROUTING_LAYERS WIRE_MODEL
+                      SETUP_MARGIN PLACE_DENSITY ROUTING_LAYERS WIRE_MODEL SPARE_PITCH SPARE_REACH SPARE_CELLS
 SETTINGS_views     :=
 SETTINGS_route     := ROUTING_LAYERS
 SETTINGS_image     :=

@@ -468,7 +468,10 @@ below is fixed at RTL freeze. Synthesis gives 270,445 um2 of standard cells
 at the chip and 1,833,211 um2 of macros (ten SRAMs and four channel blocks
 of 622.08 x 385.56 um), so the 53% core side is 1,992.30 um, rounded to
 1,992.48 x 1,995.84 um on the site grid (52.9%). That is above the bank-row
-minimum of 2 x 784.48 um plus the gap. The gap is 200 um, because at 120 um
-the nets between the middle band and the north overflowed the gaps of rows
-N2 and N1. The die is 2,712.48 x 2,721.60 um (7.38 mm2), and the keep-out
-is a 332 um square.
+minimum of 2 x 784.48 um plus the gap. The gap is 300 um. About 770 nets
+cross the middle band vertically and reach the north through the gaps of rows
+N2 and N1. At 120 um the global route had 449 overflows on Metal2 and Metal4,
+and at 200 um it still had 168, all where the 360 um column between the
+channel stacks narrows into the gap below row N2. At 300 um it has none, and
+the banks keep 62 um to the core's east and west edges. The die is
+2,712.48 x 2,721.60 um (7.38 mm2), and the keep-out is a 332 um square.

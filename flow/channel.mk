@@ -62,6 +62,19 @@ export PLACE_DENSITY    := 0.90
 export ROUTING_LAYERS   := Metal2-Metal5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A fix of the order of clearing a 24-bit register at the start of a pass
+# takes about 24 two-input gates, their inverters and a flop or two. Eight
+# groups of twelve gates and two flops hold twice that, and a grid pitch of
+# 200 um leaves no point of the core more than 120 um from a group.
+export SPARE_PITCH := 200
+export SPARE_REACH := 140
+export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 \
+                      sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+                      sg13g2_nor2_1 sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_xor2_1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit has no clock buffers of its own, so the tree uses the plain ones.
@@ -76,7 +89,8 @@ export HOLD_MARGIN         := 0.08
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells go wherever four sites or more are free, plain fill elsewhere.
+export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ANTENNA_ITERATIONS  := 5
 export ANTENNA_MARGIN      := 20
 export GROUTE_ARGS         := 

@@ -110,6 +110,19 @@ export PLACE_DENSITY    := 0.60
 export ROUTING_LAYERS   := Metal2-TopMetal1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The chip's own logic needs room for a small counter (four flops and their
+# gates) anywhere around the centre and the bank rows. The 200 um grid puts a
+# group within about 140 um of every point with rows, and drops the points
+# that fall on a channel block, an SRAM or the keep-out.
+export SPARE_PITCH := 200
+export SPARE_REACH := 140
+export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 \
+                      sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+                      sg13g2_nor2_1 sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_xor2_1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export CTS_BUFFERS         := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -123,7 +136,8 @@ export HOLD_MARGIN         := 0.08
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells go wherever four sites or more are free, plain fill elsewhere.
+export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 # In run S2 antenna repair stopped on global-route congestion (GRT-0232).
 # With the wider gap and the column's capacity it repairs at global route.
 export ANTENNA_ITERATIONS  := 3

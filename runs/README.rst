@@ -11,12 +11,13 @@ Organdyne-BB runs
 
 Each row below is one flow run of a level, at the slow corner (1.08 V, 125 C)
 with 5% OCV and the specification's uncertainty. Slacks are in ns and areas
-are the placed standard-cell area without macros and pads. Hold is taken with
-ideal clocks before any clock tree, where it is not yet repaired, and at the
-fast corner after the tree. Only the channel has been routed in detail; its
-DRC column gives the router's own violation count, since the DRC deck has not
-been run. Each decisive run has a record
-in this folder.
+are the placed standard-cell area without macros and pads. Before the clock
+tree, hold is taken with ideal clocks and is not yet repaired. After it, hold
+is taken at the fast corner. The channel is routed in detail from R1 on and
+the chip from R4 on. The DRC column gives the detailed router's own
+violation count for routed runs (marked "router") and the count of the kit's
+DRC deck for sign-off runs (marked "deck"). Each decisive run has a record in this
+folder.
 
 .. list-table::
    :header-rows: 1

@@ -294,7 +294,7 @@ check channel_chain {
   set ::segment_length $flops
   set flop_total 0
   foreach inst [$channel getInsts] {
-    if {[[$inst getMaster] getName] ne "" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flop_total
     }
   }
@@ -593,10 +593,10 @@ check chains {
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 
-  # Every flop of the chip level sits on one of the chains
+  # Every flop of the chip level but the spares sits on one of the chains
   set flop_total 0
   foreach inst [$chip getInsts] {
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flop_total
     }
   }

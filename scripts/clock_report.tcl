@@ -248,6 +248,19 @@ if {[llength $stage]} {
 }
 close $table
 
+# Tree of one bank
+# The read path from the first bank's SRAM into one of its output registers,
+# with both clock paths from the root, for the run record
+set banks [lsort [lmap cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_256x64*" *] { name $cell }]]
+if {[llength $banks]} {
+  set bank [get_cells [lindex $banks 0]]
+  set registers [lsort [lmap pin [output_registers $bank] { name [get_cells -of_objects $pin] }]]
+  if {[llength $registers]} {
+    report_checks -path_delay max -from $bank -to [get_cells [lindex $registers 0]] \
+      -format full_clock_expanded -fields {fanout} -digits 3 > $report_dir/$corner/bank_tree.txt
+  }
+}
+
 if {[llength $failures]} {
   stop
 }

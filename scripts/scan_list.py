@@ -198,7 +198,7 @@ channel_elements, channel_end, channel_inverted = trace(scan_in.getNet(), "scan_
     f"{channel_path} holds a block {inst.getName()} on its chain"))
 if channel_end != "scan_out":
     fail(f"the channel chain ends at {channel_end}")
-channel_flops = sum(1 for inst in channel.getInsts() if "df" in master_name(inst))
+channel_flops = sum(1 for inst in channel.getInsts() if "df" in master_name(inst) and not inst.getName().startswith("spare_"))
 
 # ============================================================================
 # Chip chains
@@ -241,7 +241,7 @@ for index in range(CHAINS):
 repeated = [name for name, count in segments.items() if count > 1]
 if repeated:
     fail(f"channel blocks on more than one chain: {' '.join(repeated)}")
-chip_flops = sum(1 for inst in chip.getInsts() if "df" in master_name(inst))
+chip_flops = sum(1 for inst in chip.getInsts() if "df" in master_name(inst) and not inst.getName().startswith("spare_"))
 chained_chip = sum(1 for chain in chains for element in chain["elements"] if "/" not in element["name"])
 
 # ============================================================================

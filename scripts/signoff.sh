@@ -63,6 +63,8 @@ step scan-capture env CHIP_DIR=build/chip CHANNEL_DIR=build/channel scripts/scan
 step pad-list     openroad -python -no_init -no_splash -exit scripts/pad_list.py
 step keepout      openroad -python -no_init -no_splash -exit scripts/keepout.py
 step scan-list    openroad -python -no_init -no_splash -exit scripts/scan_list.py
+step spare-list   openroad -python -no_init -no_splash -exit scripts/spare_list.py
+step decap        "$PYTHON_EXE" scripts/decap_report.py build/channel/6_final.odb build/chip/6_final.odb
 
 # Each check's own failing case
 step floorplan-bad    openroad -no_init -exit tests/cases/check_floorplan_bad.tcl
@@ -75,6 +77,9 @@ step power-bad        "$PYTHON_EXE" tests/cases/check_power_bad.py \
 step latency-bad      env LATENCY_RUN=build/signoff/chip-full tests/cases/check_latency_bad.sh
 step scan-capture-bad openroad -no_init -exit tests/cases/scan_capture_bad.tcl
 step pad-list-bad     openroad -python -no_init -no_splash -exit tests/cases/pad_list_bad.py
+step spare-list-bad   openroad -python -no_init -no_splash -exit tests/cases/spare_list_bad.py
+step decap-cap-bad    tests/cases/decap_cap_bad.sh
+step decap-report-bad tests/cases/decap_report_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -49,9 +49,10 @@ proc extract_corners { stem } {
 # The tree builder hangs a few registers straight on a branch buffer that
 # drives leaf buffers, up to 800 um away (220 ps of clock slew at typ in S4).
 # Those further than CLOCK_SINK_REACH um from it get one buffer of their own
-# at their centre (21 nets on the routed chip of S4). SRAMs stay on the
-# branch of their output registers, where the tree put them, since their
-# origin lies far from their clock pin.
+# at their centre (21 nets on the routed chip of S4). Only flops and latches
+# move. The tree's own buffers and inverters stay, and so do the SRAMs, which
+# must stay on the branch of their output registers where the tree put them.
+# In S7 the SRAM branch buffers (sram_clkbuf_*) were taken for far sinks.
 proc buffer_far_clock_sinks { reach } {
   set block [ord::get_db_block]
   set limit [expr { round($reach * [$block getDbUnitsPerMicron]) }]
@@ -71,8 +72,7 @@ proc buffer_far_clock_sinks { reach } {
     set sum_y 0
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if { ![$iterm isInputSignal] || [string match clkbuf_* [$sink getName]]
-           || [string match clkload_* [$sink getName]] || [[$sink getMaster] isBlock] } {
+      if { ![$iterm isInputSignal] || ![regexp {^sg13g2_(s?df|dl)} [[$sink getMaster] getName]] } {
         continue
       }
       lassign [$sink getLocation] sink_x sink_y

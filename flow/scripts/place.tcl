@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl
 load_stage 2_pdn.odb
 set block [ord::get_db_block]
 
@@ -18,6 +19,11 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
 # Synthesis leaves one tie cell of each kind, so each load now gets its own.
 repair_tie_fanout -separation 20 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 20 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# Spare cells
+# Placed after the tie repair, which would give every spare input a tie cell
+# of its own, and ahead of the scan chains, which take scan flops only.
+insert_spares
 
 # Scan chains
 set segment_lengths {}
