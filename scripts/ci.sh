@@ -54,6 +54,16 @@ step scan-shift-bad openroad -no_init -exit tests/cases/scan_shift_bad.tcl
 step xcheck         scripts/xcheck.sh
 step xcheck-bad     tests/cases/xcheck_bad.sh
 
+# Spare groups on the routed channel and the placed chip
+step spare-list     env CHIP_ODB=build/chip/3_place.odb openroad -python -no_init -no_splash -exit scripts/spare_list.py
+step spare-list-bad env CHIP_ODB=build/chip/3_place.odb SPARE_LIST_BAD_WORK=build/ci/spare_list_bad \
+    openroad -python -no_init -no_splash -exit tests/cases/spare_list_bad.py
+
+# Decap capacitance, generated again against the committed table
+step decap-cap     "$PYTHON_EXE" scripts/decap_cap.py --out build/ci/decap_cells.txt
+step decap-table   diff <(grep -v '^#' doc/decap_cells.txt) <(grep -v '^#' build/ci/decap_cells.txt)
+step decap-cap-bad tests/cases/decap_cap_bad.sh
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
