@@ -65,6 +65,10 @@ step keepout      openroad -python -no_init -no_splash -exit scripts/keepout.py
 step scan-list    openroad -python -no_init -no_splash -exit scripts/scan_list.py
 step spare-list   openroad -python -no_init -no_splash -exit scripts/spare_list.py
 step decap        "$PYTHON_EXE" scripts/decap_report.py build/channel/6_final.odb build/chip/6_final.odb
+step paths-channel python3 scripts/path_excerpts.py build/signoff/channel-full \
+    "channel, make signoff at $(git rev-parse --short HEAD)" build/handoff/paths_channel.txt
+step paths-chip   python3 scripts/path_excerpts.py build/signoff/chip-full \
+    "chip, make signoff at $(git rev-parse --short HEAD)" build/handoff/paths_chip.txt
 
 # Each check's own failing case
 step floorplan-bad    openroad -no_init -exit tests/cases/check_floorplan_bad.tcl
