@@ -283,3 +283,46 @@ corrected in this design. Each has a workaround for the host or the board.
        it as open, and the 25 ns TDO budget is met on the extrapolated delay.
      - Keep the board's load on TDO, trace and the next device's TDI
        together, at 9.75 pF or less, where the pad's tables hold.
+
+8. Spare cells and decap
+========================
+
+Both levels carry spare cell groups for metal-only fixes. The channel's
+groups are inside its block, so each of the four channel instances has its
+own. A group is placed in two abutting rows and contains the cells below.
+
+=================== ===== ===================================================
+cell                count use
+=================== ===== ===================================================
+sg13g2_dfrbpq_1     2     flip-flop with asynchronous reset
+sg13g2_nand2_1      3     two-input NAND
+sg13g2_nor2_1       3     two-input NOR
+sg13g2_inv_1        2     inverter
+sg13g2_a21oi_1      1     AND-OR-invert
+sg13g2_o21ai_1      1     OR-AND-invert
+sg13g2_mux2_1       1     two-input multiplexer
+sg13g2_xor2_1       1     two-input XOR
+sg13g2_tielo        4     ties the group's inputs low, at most 8 each
+sg13g2_tiehi        1     free, for an input that a fix needs high
+=================== ===== ===================================================
+
+Every spare input, clock and reset included, is tied low by a tie cell of
+its own group, every output is left open, and no spare is on a scan chain, so
+the flip-flops are held in reset. The cells are named
+``spare_<column>_<row>_<cell>_<index>`` after their grid point, and the tie
+nets ``spare_<column>_<row>_tie_<index>``. Every spare instance and tie net
+is fixed and dont_touch, so a fix lifts dont_touch on the cells it uses,
+disconnects their inputs from the tie net and connects them, then reroutes
+the changed nets. The groups lie on a 200 um grid over the rows, with more
+groups beside the macros, so that every row site has a group within 150 um.
+``scripts/spare_list.py`` lists them by level and region into
+``build/handoff/spare_cells.txt`` and fails on a spare whose input, output or
+supply is not as described. The groups were sized for a fix of the order of
+clearing a 24-bit register at the start of a pass in each channel, such as
+the profile ramp register of erratum E3, plus a small counter at the chip.
+
+Wherever four sites or more are free, the rows are filled with decap cells
+(sg13g2_decap_8 and sg13g2_decap_4), and the rest with plain fill. The decap
+cells hold the nominal capacitance given in ``doc/decap_cells.txt``, which
+``scripts/decap_cap.py`` measures in ngspice, and ``scripts/decap_report.py``
+gives their count and capacitance for a database. The keep-out holds none.

@@ -105,7 +105,7 @@ The chains are traced from the routed database by ``scripts/scan_list.py``,
 which follows each SCAN_IN pad through buffers, inverters, lockup latches and
 the SCAN_OUT gate to its SCAN_OUT pad, expands each channel block from the
 channel's own database, and writes every flop in shift order with its clock
-edge and polarity::
+edge and polarity, and every lockup latch with the position it follows::
 
     openroad -python -no_init -no_splash -exit scripts/scan_list.py [chip [channel [output]]]
 
@@ -113,18 +113,20 @@ The databases default to ``build/chip/6_final.odb`` and
 ``build/channel/6_final.odb``, and the output to
 ``build/handoff/scan_chains.txt``. Position 1 of a chain is the flop next to
 its SCAN_IN pin. Where a chain holds falling-edge flops its shift cycle count
-differs from its flop count, because with SCAN_IN changed after a rising edge
-and SCAN_OUT strobed before the next one, a step between a rising and a
-falling edge takes half a cycle. The script counts cycles as the scan shift
-simulation does, and fails on a chain that forks, loops or ends at the wrong
-pin.
+can differ from its flop count, because with SCAN_IN changed after a rising
+edge and SCAN_OUT strobed before the next one, a step between a rising and a
+falling edge takes half a cycle. A lockup latch open while CLK is low passes
+its input on when CLK falls, so a step from a rising-edge flop through such a
+latch into a falling-edge flop takes one and a half cycles. The script counts
+cycles as the scan shift simulation does, and fails on a chain that forks,
+loops or ends at the wrong pin.
 
 Each chain k starts with channel k's block, as ``rtl/obb_core.sv`` connects
 them (SCAN_IN[k] drives the scan_in of ``u_core.g_channel[k].u_channel``), and
 continues from the block's scan_out through the chip's flops to the gate in
 front of SCAN_OUT[k]. The table below was traced from the routed databases of
-``make signoff`` at commit 1133b6b (run S7). Each channel segment holds 1,140
-flops.
+``make signoff`` at commit 1133b6b (run S7), before chain 0 had its lockup
+latch. Each channel segment holds 1,140 flops.
 
 ===== ======= ======== ====== ======= ====== ==============================
 chain SCAN_IN SCAN_OUT flops  falling shift  channel block (position)
@@ -138,27 +140,42 @@ chain SCAN_IN SCAN_OUT flops  falling shift  channel block (position)
 
 The TAP's two falling-edge flops (``u_core.u_tap.tdo_en_reg`` and
 ``u_core.u_tap.tdo_reg``) stand at positions 1,141 and 1,142 of chain 0,
-right behind channel 0's segment. A bit passes from a rising-edge flop into
-a falling-edge one half a period later, and out of the pair into the next
-rising-edge flop half a period after the second falling edge, so the pair
-takes one shift cycle less than two rising-edge flops. Chain 0 therefore
-shifts in 1,908 cycles for 1,909 flops. No flop holds an inverted copy of its scan
-input, and all 3,075 chip flops and 1,140 flops of each channel are on the
-chains. The scan shift simulation (``scripts/scan_shift.sh``) shifts a 0011
-pattern and a random pattern through every chain at 25 MHz on the placed
-database in CI, without timing, and ``scripts/scan_capture.sh`` loads a
-random state, applies one capture cycle and unloads on the final netlists.
+right behind channel 0's segment, because every chain must start with its
+channel block. A lockup latch (``scan_lockup_0``, sg13g2_dllrq_1, reset tied
+high) stands between the block's scan_out and the first of them, placed next
+to it. It is open while CLK is low and takes its clock from the CLK net at
+the block's clk pin, so it is in the clk domain of the segment's last flop
+in every mode, and in functional operation its output reaches only the scan
+input of the TAP flop, which SCAN_EN deselects.
 
-One flop of chain 0 has no capture coverage. The last flop of channel 0's
-segment (``profile_base_1[11]_reg``, position 1,140) feeds the falling-edge
-pair. On the capture pulse it takes its D at the rising edge, and the
-falling-edge flop behind it then takes its own D, so the first unload edge
-overwrites the captured bit before it moves on. Its load and shift are
-checked, and the capture check lists it as not compared. Only the flop's D
-path, a plain copy of ``prof_lo_q[11]``, goes unobserved. A lockup latch
-open while the clock is low, between the block's scan_out and the pair,
-would recover it. It is not in this release, because chain 0 must start
-with channel 0's block and the pair follows it.
+Without the latch, the segment's last flop (``profile_base_1[11]_reg``)
+would feed the pair directly and lose its captured bit. On the capture pulse
+it takes its D at the rising edge while the pair takes its own D at the
+falling edge, and the first unload edge then overwrites the flop before its
+bit has moved on. The latch is closed while CLK is high, so it holds the bit
+across that edge and hands it to the pair when CLK falls. The stitch puts
+such a latch behind every rising-edge element that is directly followed by
+a falling-edge flop, so a new chain order gets its latch too.
+
+With the latch the pair takes as many shift cycles as two rising-edge flops.
+A chain whose falling-edge flops all stand behind a lockup latch therefore
+shifts in as many cycles as it has flops, so chain 0 needs 1,909 cycles for
+its 1,909 flops, one more than in the table, and the longest chain, which
+sets the load, still takes 1,909 cycles. No flop holds an inverted copy of its scan input, and all
+3,075 chip flops and 1,140 flops of each channel are on the chains. The scan
+shift simulation (``scripts/scan_shift.sh``) shifts a 0011 pattern and a
+random pattern through every chain at 25 MHz on the placed database in CI,
+without timing, and ``scripts/scan_capture.sh`` loads a random state,
+applies one capture cycle and unloads on the final netlists.
+
+The capture check compares every scan flop of both levels with the RTL. It
+fails if any flop cannot be compared, which is a flop without an RTL
+register of its own or a rising-edge flop directly ahead of a falling-edge
+one without a lockup latch, and ``tests/cases/scan_lockup_bad.tcl`` shows it
+failing on a chip whose latch is removed. With the latch, all 7,635 flops are
+compared on the placed databases. The table and the final netlists predate
+the latch, so the next full run must still confirm 1,909 shift cycles for
+chain 0 and every flop compared on the final netlists.
 
 7. IDCODE
 =========

@@ -118,9 +118,10 @@ python3 "$root/scripts/scan_capture_map.py" --chains chip_chains.txt --channel-c
     || fail "register mapping failed"
 
 # A flop outside every chain cannot be loaded, and a flop without an RTL
-# register of its own cannot be compared
+# register of its own, or whose capture is overwritten before it moves on,
+# cannot be compared
 status=0
-for section in unmatched_flops duplicated_flops loose_flops; do
+for section in unmatched_flops unobserved_flops duplicated_flops loose_flops; do
     count=$(awk -v s=$section '$1 == s {print $2}' mapping.txt)
     [ -n "$count" ] || fail "mapping.txt has no $section line"
     if [ "$count" -ne 0 ]; then
@@ -132,8 +133,9 @@ done
 # ============================================================================
 # Cell models
 # ============================================================================
-# Standard cells from their Liberty functions, which leave out the clock gate
-yosys -q -l cells.log -p "read_liberty -ignore_miss_func $stdcell_lib; write_verilog -noattr stdcells.v" \
+# Standard cells from their Liberty functions, which leave out the clock gate.
+# The lockup latch is modelled below instead.
+yosys -q -l cells.log -p "read_liberty -ignore_miss_func $stdcell_lib; delete sg13g2_dllrq_1; write_verilog -noattr stdcells.v" \
     || fail "stdcell models failed (see $work/cells.log)"
 
 cat >other_cells.v <<'EOF'
@@ -168,6 +170,17 @@ module sg13g2_Filler2000; endmodule
 module sg13g2_Filler4000; endmodule
 module sg13g2_Filler10000; endmodule
 module bondpad_70x70 (input pad); endmodule
+
+// Lockup latch, open while GATE_N is low. Without a delay on Q, a flop on the
+// edge that opens the latch would take the new value in a zero-delay run
+// instead of the held one, as the cell's own GATE_N to Q delay ensures.
+`timescale 1ns / 1ps
+module sg13g2_dllrq_1 (input D, input GATE_N, input RESET_B, output Q);
+  reg state;
+  always_latch if (!RESET_B) state = 1'b0; else if (!GATE_N) state = D;
+  assign #0.1 Q = state;
+endmodule
+`resetall
 EOF
 
 # ============================================================================

@@ -75,8 +75,8 @@ proc clock_inversions {iterm} {
   return [expr {$inversions % 2}]
 }
 
-# Scan inputs reached from a net through buffers, delay cells and inverters,
-# each as {iterm inversion}
+# Scan inputs and lockup latch inputs reached from a net through buffers,
+# delay cells and inverters, each as {iterm inversion}
 proc scan_sinks {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -95,7 +95,8 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [master_of $inst]
-      if {($pin eq "SCD" && [string match sg13g2_sdfrbpq_* $master]) || $pin eq "scan_in"} {
+      if {($pin eq "SCD" && [string match sg13g2_sdfrbpq_* $master]) || $pin eq "scan_in"
+          || ($pin eq "D" && [string match sg13g2_dllrq_* $master])} {
         lappend found [list $iterm $inversion]
         continue
       }
@@ -146,7 +147,7 @@ proc end_inversion {net target} {
 }
 
 # Channel chain as written by the channel's own run: its elements as
-# {name edge inversion}, and the inversion from scan_in to scan_out
+# {kind name edge inversion}, and the inversion from scan_in to scan_out
 proc read_segment {path} {
   set handle [open $path]
   set elements {}
@@ -158,7 +159,7 @@ proc read_segment {path} {
       }
       element {
         lassign $line tag c index kind name edge inversion
-        lappend elements [list $name $edge $inversion]
+        lappend elements [list $kind $name $edge $inversion]
       }
     }
   }
@@ -171,7 +172,8 @@ proc read_segment {path} {
 
 # One chain from its input net to its output pin. Each element is
 # {kind name edge inversion}, where inversion counts the inverters from the
-# chain's input to the element's scan input.
+# chain's input to the element's scan input. A lockup latch (kind latch) goes
+# by the edge that opens it.
 proc trace_chain {start_net end_name segment} {
   set elements {}
   set net $start_net
@@ -191,15 +193,19 @@ proc trace_chain {start_net end_name segment} {
       set block_edge [clock_inversions [$inst findITerm clk]]
       lassign $segment segment_elements segment_inversion
       foreach element $segment_elements {
-        lassign $element name edge inner
+        lassign $element kind name edge inner
         if {$block_edge} {
           set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
         }
-        lappend elements [list block "[plain [$inst getName]]/$name" $edge \
-          [expr {($inversion + $inner) % 2}]]
+        lappend elements [list [expr {$kind eq "latch" ? "latch" : "block"}] \
+          "[plain [$inst getName]]/$name" $edge [expr {($inversion + $inner) % 2}]]
       }
       set inversion [expr {($inversion + $segment_inversion) % 2}]
       set output [$inst findITerm scan_out]
+    } elseif {[string match sg13g2_dllrq_* [master_of $inst]]} {
+      set edge [expr {[clock_inversions [$inst findITerm GATE_N]] ? "rise" : "fall"}]
+      lappend elements [list latch [plain [$inst getName]] $edge $inversion]
+      set output [$inst findITerm Q]
     } else {
       set edge [expr {[clock_inversions [$inst findITerm CLK]] ? "fall" : "rise"}]
       lappend elements [list flop [plain [$inst getName]] $edge $inversion]
@@ -247,9 +253,11 @@ foreach start $starts end $ends c [lsearch -all $starts *] {
     continue
   }
   lassign $result elements tail
+  set flops [lsearch -all -inline -not -index 0 $elements latch]
   puts $handle "chain $c [llength $elements] $tail"
-  puts "chain $c: [llength $elements] flops, [llength [lsearch -all -index 2 $elements fall]]\
-        on the falling edge, output inversion $tail"
+  puts "chain $c: [llength $flops] flops, [llength [lsearch -all -index 2 $flops fall]]\
+        on the falling edge, lockup latches [expr {[llength $elements] - [llength $flops]}],\
+        output inversion $tail"
   foreach element $elements index [lsearch -all $elements *] {
     puts $handle "element $c $index [join $element]"
   }

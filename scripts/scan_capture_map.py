@@ -156,12 +156,15 @@ def read_chains(path):
 
 def half_periods(chain):
     """Half periods from the input change after a rising edge to each
-    element's capturing edge, rising edges even and falling edges odd."""
+    element's capturing edge, rising edges even and falling edges odd. A
+    lockup latch passes its input on in the half period that opens it, so
+    it takes no half period of its own."""
     halves = []
     half = 0
     for kind, name, edge, inversion in chain:
         wanted = 0 if edge == "rise" else 1
-        half += 1
+        if kind != "latch":
+            half += 1
         if half % 2 != wanted:
             half += 1
         halves.append(half)
@@ -202,14 +205,18 @@ def main():
     # among the aliases of one register bit. A channel flop is found the same
     # way in the channel's own view, under the block's instance path.
     elements = []
+    lockups = []
     unmatched = []
     unobserved = []
     used = {}
     for c in range(4):
         halves = half_periods(chains[c])
         last = halves[-1] if halves else 0
-        edges = [edge for kind, name, edge, inversion in chains[c]]
-        for position, ((kind, name, edge, inversion), half) in enumerate(zip(chains[c], halves)):
+        successors = [(kind, edge) for kind, name, edge, inversion in chains[c][1:]] + [None]
+        for (kind, name, edge, inversion), half, successor in zip(chains[c], halves, successors):
+            if kind == "latch":
+                lockups.append(name)
+                continue
             if kind == "block":
                 block, flop = name.split("/", 1)
                 level, prefix = channel, block + "."
@@ -230,11 +237,13 @@ def main():
             # period after the rising one.
             load_cycle = (half + 2) // 2
             unload_sample = (half % 2 + last - half) // 2
-            # A rising-edge flop ahead of a falling-edge one loses its capture.
-            # The falling-edge flop takes its own D on the capture pulse's
-            # falling edge, and the first unload rising edge then overwrites
-            # the rising-edge flop, so its sample holds its successor's value.
-            observed = not (edge == "rise" and edges[position + 1:position + 2] == ["fall"])
+            # A rising-edge flop directly ahead of a falling-edge one loses its
+            # capture. The falling-edge flop takes its own D on the capture
+            # pulse's falling edge, and the first unload rising edge then
+            # overwrites the rising-edge flop. A lockup latch between them
+            # holds the bit through that edge.
+            observed = not (edge == "rise" and successor is not None
+                            and successor[0] != "latch" and successor[1] == "fall")
             if not observed:
                 unobserved.append(name)
             elements.append({
@@ -250,7 +259,7 @@ def main():
 
     # Every sequential cell must sit in a chain, except the clock gates,
     # whose latches are open while the clock is low
-    chained = {e["name"] for e in elements}
+    chained = {e["name"] for e in elements} | set(lockups)
     loose = [f"{name} ({master})" for name, master in state
              if name not in chained and not re.match(r"sg13g2_s?lgcp", master)]
 
@@ -354,7 +363,8 @@ def main():
     with open(args.report, "w") as handle:
         handle.write(f"elements {len(elements)}\n")
         for c in range(4):
-            handle.write(f"chain {c} {len(chains[c])} elements\n")
+            latches = sum(1 for kind, *rest in chains[c] if kind == "latch")
+            handle.write(f"chain {c} {len(chains[c]) - latches} flops, lockup latches {latches}\n")
         handle.write(f"load_cycles {load_cycles}\nunload_cycles {unload_cycles}\n")
         handle.write(f"srams {len(srams)}\nblocks {len(blocks)}\n")
         merged = [e for e in elements if len(e["registers"]) > 1]
@@ -362,7 +372,7 @@ def main():
         for e in merged:
             handle.write(f"  {e['name']} : {' '.join(f'{s}[{b}]' for s, b in e['registers'])}\n")
         for title, items in (("unmatched_flops", unmatched), ("unobserved_flops", unobserved),
-                             ("loose_flops", loose),
+                             ("lockup_latches", lockups), ("loose_flops", loose),
                              ("duplicated_flops", duplicated),
                              ("rtl_without_flop", missing),
                              ("rtl_constant", [f"{s}[{b}]={v}" for s, b, v in constants]),
@@ -376,9 +386,10 @@ def main():
           f"{len(loose)} outside the chains")
     print(f"note  RTL register bits without a flop: {len(missing)} held at reset, "
           f"{len(constants)} set to their constant, {len(dropped)} without fanout")
+    print(f"note  lockup latches on the chains: {' '.join(lockups) or 'none'}")
     for name in unobserved:
-        print(f"note  capture not compared  {name}  rising-edge flop ahead of a falling-edge flop, "
-              f"its captured value never reaches the scan output")
+        print(f"FAIL  unobserved  {name}  rising-edge flop directly ahead of a falling-edge flop "
+              f"without a lockup latch, so the first unload edge overwrites its captured value")
 
 
 if __name__ == "__main__":

@@ -76,8 +76,6 @@ def passing(inst, pin):
         return False
     if re.match(r"sg13g2_inv_", name) and pin == "A":
         return True
-    if name.startswith("sg13g2_dllrq") and pin == "D":
-        return False
     if name.startswith("sg13g2_and2_") and pin in ("A", "B"):
         other = inst.findITerm("B" if pin == "A" else "A")
         if other is not None and from_test_mode(other.getNet()):
@@ -85,8 +83,9 @@ def passing(inst, pin):
     return None
 
 
-# Scan elements fed by a net: a scan flop's SCD, a block's scan_in or the
-# chain's output port, each with the inversions on the way
+# Scan elements fed by a net: a scan flop's SCD, a lockup latch's D, a
+# block's scan_in or the chain's output port, each with the inversions on the
+# way
 def successors(net, inverted=False, depth=0):
     found = []
     if net is None or depth > 12:
@@ -101,6 +100,8 @@ def successors(net, inverted=False, depth=0):
         pin = iterm.getMTerm().getName()
         if is_scan_flop(inst) and pin == "SCD":
             found.append(("flop", inst, inverted))
+        elif master_name(inst).startswith("sg13g2_dllrq") and pin == "D":
+            found.append(("latch", inst, inverted))
         elif inst.getMaster().isBlock() and pin == "scan_in":
             found.append(("block", inst, inverted))
         elif master_name(inst).startswith("sg13g2_IOPadOut") and pin == "c2p":
@@ -139,7 +140,8 @@ def clock_edge(inst, pin):
 
 
 # One chain from a net to its output port, as
-# ({name, cell, edge, inverted} elements, port, inverted at the port)
+# ({kind, name, cell, edge, inverted} elements, port, inverted at the port).
+# A lockup latch goes by the edge that opens it.
 def trace(start_net, start_name, expand):
     elements = []
     seen = set()
@@ -158,29 +160,42 @@ def trace(start_net, start_name, expand):
             fail(f"chain from {start_name} loops at {name}")
         seen.add(name)
         if kind == "flop":
-            elements.append({"name": name, "cell": master_name(item), "edge": clock_edge(item, "CLK"),
+            elements.append({"kind": kind, "name": name, "cell": master_name(item),
+                             "edge": clock_edge(item, "CLK"), "inverted": inverted})
+            net = item.findITerm("Q").getNet()
+        elif kind == "latch":
+            edge = "fall" if clock_edge(item, "GATE_N") == "rise" else "rise"
+            elements.append({"kind": kind, "name": name, "cell": master_name(item), "edge": edge,
                              "inverted": inverted})
             net = item.findITerm("Q").getNet()
         else:
             inner, block_inverted, block_edge = expand(item)
-            segment_starts[name] = len(elements) + 1
+            segment_starts[name] = flop_count(elements) + 1
             for element in inner:
                 edge = element["edge"]
                 if block_edge == "fall":
                     edge = "rise" if edge == "fall" else "fall"
-                elements.append({"name": f"{name}/{element['name']}", "cell": element["cell"], "edge": edge,
+                elements.append({"kind": element["kind"], "name": f"{name}/{element['name']}",
+                                 "cell": element["cell"], "edge": edge,
                                  "inverted": inverted != element["inverted"]})
             inverted = inverted != block_inverted
             net = item.findITerm("scan_out").getNet()
 
 
+def flop_count(elements):
+    return sum(1 for element in elements if element["kind"] == "flop")
+
+
 # Shift cycles with SCAN_IN changed after a rising edge and SCAN_OUT sampled
-# before the next one, where a falling-edge flop takes half a cycle
+# before the next one, where a falling-edge flop takes half a cycle. A lockup
+# latch passes its input on in the half period that opens it, so it takes no
+# half period of its own.
 def shift_cycles(elements):
     half = 0
     for element in elements:
         wanted = 0 if element["edge"] == "rise" else 1
-        half += 1
+        if element["kind"] != "latch":
+            half += 1
         if half % 2 != wanted:
             half += 1
     return half // 2
@@ -242,7 +257,8 @@ repeated = [name for name, count in segments.items() if count > 1]
 if repeated:
     fail(f"channel blocks on more than one chain: {' '.join(repeated)}")
 chip_flops = sum(1 for inst in chip.getInsts() if "df" in master_name(inst) and not inst.getName().startswith("spare_"))
-chained_chip = sum(1 for chain in chains for element in chain["elements"] if "/" not in element["name"])
+chained_chip = sum(1 for chain in chains for element in chain["elements"]
+                   if element["kind"] == "flop" and "/" not in element["name"])
 
 # ============================================================================
 # Table
@@ -258,26 +274,39 @@ with open(output, "w") as table:
     table.write(f"# chip database    {chip_path}\n")
     table.write(f"# channel database {channel_path}\n")
     table.write(f"# chip flops {chip_flops}, {chained_chip} on the chains; channel chain "
-                f"{len(channel_elements)} of {channel_flops} flops\n")
+                f"{flop_count(channel_elements)} of {channel_flops} flops\n")
     table.write("# position 1 is the flop next to SCAN_IN; polarity - marks a flop that holds the\n")
     table.write("# inverse of the bit shifted in at SCAN_IN\n")
     table.write(f"# {'chain':5} {'scan_in':11} {'scan_out':12} {'flops':>6} {'falling':>7} "
                 f"{'cycles':>6} {'out':>3}  channel blocks at their first position\n")
     for chain in chains:
         elements = chain["elements"]
-        falling = sum(1 for element in elements if element["edge"] == "fall")
+        falling = sum(1 for element in elements if element["kind"] == "flop" and element["edge"] == "fall")
         table.write(f"chain {chain['index']:<5} SCAN_IN[{chain['index']}]  SCAN_OUT[{chain['index']}]  "
-                    f"{len(elements):6d} {falling:7d} {shift_cycles(elements):6d} "
+                    f"{flop_count(elements):6d} {falling:7d} {shift_cycles(elements):6d} "
                     f"{'-' if chain['inverted'] else '+':>3}  {placed(chain['blocks']) or 'none'}\n")
     table.write(f"# {'chain':5} {'position':>8} {'edge':4} {'polarity':8} {'cell':18} instance\n")
+    lockups = []
     for chain in chains:
-        for position, element in enumerate(chain["elements"], start=1):
+        position = 0
+        for element in chain["elements"]:
+            if element["kind"] == "latch":
+                lockups.append((chain["index"], position, element))
+                continue
+            position += 1
             table.write(f"element {chain['index']:<3} {position:8d} {element['edge']:4} "
                         f"{'-' if element['inverted'] else '+':8} {element['cell']:18} {element['name']}\n")
+    table.write("# a lockup latch stands between the flops at positions after and after + 1, and\n")
+    table.write("# is open while CLK is low (open low) or high (open high)\n")
+    table.write(f"# {'chain':5} {'after':>8} {'open':4} {'polarity':8} {'cell':18} instance\n")
+    for index, position, element in lockups:
+        table.write(f"lockup  {index:<3} {position:8d} {'low' if element['edge'] == 'fall' else 'high':4} "
+                    f"{'-' if element['inverted'] else '+':8} {element['cell']:18} {element['name']}\n")
 print(f"Wrote {output}")
 
 for chain in chains:
-    elements = chain["elements"]
-    print(f"chain {chain['index']}: {len(elements)} flops, {shift_cycles(elements)} shift cycles, "
-          f"first {elements[0]['name'] if elements else 'none'}, last {elements[-1]['name'] if elements else 'none'}, "
-          f"channel blocks {placed(chain['blocks']) or 'none'}")
+    flops = [element for element in chain["elements"] if element["kind"] == "flop"]
+    latches = [element["name"] for element in chain["elements"] if element["kind"] == "latch"]
+    print(f"chain {chain['index']}: {len(flops)} flops, {shift_cycles(chain['elements'])} shift cycles, "
+          f"first {flops[0]['name'] if flops else 'none'}, last {flops[-1]['name'] if flops else 'none'}, "
+          f"channel blocks {placed(chain['blocks']) or 'none'}, lockup latches {' '.join(latches) or 'none'}")

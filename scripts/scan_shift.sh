@@ -50,14 +50,15 @@ SCAN_LEVEL=chip SCAN_ODB=$chip_odb SCAN_NETLIST=chip.v SCAN_CHAINS=chip_chains.t
 # ============================================================================
 # Cell models
 # ============================================================================
-# Standard cells from their Liberty functions, which leave out the clock gate
+# Standard cells from their Liberty functions, which leave out the clock gate.
+# The lockup latch is modelled below instead.
 sram_libs=()
 for sram in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist; do
     file=$sram_dir/${sram}_typ_1p20V_25C.lib
     [ -r "$file" ] || fail "cannot read $file"
     sram_libs+=("$file")
 done
-yosys -q -l cells.log -p "read_liberty -ignore_miss_func $stdcell_lib; write_verilog -noattr stdcells.v" \
+yosys -q -l cells.log -p "read_liberty -ignore_miss_func $stdcell_lib; delete sg13g2_dllrq_1; write_verilog -noattr stdcells.v" \
     || fail "stdcell models failed (see $work/cells.log)"
 yosys -q -l srams.log -p "read_liberty -lib ${sram_libs[*]}; write_verilog -blackboxes -noattr srams.v" \
     || fail "SRAM stubs failed (see $work/srams.log)"
@@ -94,6 +95,17 @@ module sg13g2_Filler2000; endmodule
 module sg13g2_Filler4000; endmodule
 module sg13g2_Filler10000; endmodule
 module bondpad_70x70 (input pad); endmodule
+
+// Lockup latch, open while GATE_N is low. Without a delay on Q, a flop on the
+// edge that opens the latch would take the new value in a zero-delay run
+// instead of the held one, as the cell's own GATE_N to Q delay ensures.
+`timescale 1ns / 1ps
+module sg13g2_dllrq_1 (input D, input GATE_N, input RESET_B, output Q);
+  reg state;
+  always_latch if (!RESET_B) state = 1'b0; else if (!GATE_N) state = D;
+  assign #0.1 Q = state;
+endmodule
+`resetall
 EOF
 
 # ============================================================================

@@ -24,10 +24,10 @@ proc master_of {iterm} {
   return [[[$iterm getInst] getMaster] getName]
 }
 
-# Drive edge of a flop: inverters between it and the clock's source, through
-# buffers only
-proc clock_edge {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# Drive edge of a flop: inverters between its clock pin and the clock's
+# source, through buffers only
+proc clock_edge {inst {pin CLK}} {
+  set net [[$inst findITerm $pin] getNet]
   set inversions 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -50,9 +50,9 @@ proc clock_edge {inst} {
   return [expr {$inversions % 2 ? "fall" : "rise"}]
 }
 
-# Next link of a chain: the one scan input on a net, looked for through
-# buffers and hold delay cells. Returns {term net} with term empty at the
-# chain's end.
+# Next link of a chain: the one scan input or lockup latch input on a net,
+# looked for through buffers and hold delay cells. Returns the term, empty at
+# the chain's end.
 proc next_link {net} {
   set found {}
   set pending [list $net]
@@ -69,7 +69,8 @@ proc next_link {net} {
       }
       set pin [[$iterm getMTerm] getName]
       set master [master_of $iterm]
-      if {($pin eq "SCD" && [string match sg13g2_sdfrbpq_* $master]) || $pin eq "scan_in"} {
+      if {($pin eq "SCD" && [string match sg13g2_sdfrbpq_* $master]) || $pin eq "scan_in"
+          || ($pin eq "D" && [string match sg13g2_dllrq_* $master])} {
         lappend found $iterm
       } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set output [[$iterm getInst] findITerm X]
@@ -119,21 +120,23 @@ proc read_segment {path} {
     error "cannot read $path"
   }
   set handle [open $path]
-  set edges {}
+  set elements {}
   foreach line [split [read $handle] "\n"] {
     if {[lindex $line 0] eq "element"} {
-      lappend edges [lindex $line end]
+      lappend elements [lrange $line 3 4]
     }
   }
   close $handle
-  if {![llength $edges]} {
+  if {![llength $elements]} {
     error "$path lists no chain element"
   }
-  return $edges
+  return $elements
 }
 
-# One chain from its input net to its output pin, as a list of {name master edge}
-proc trace_chain {start_net end_name segment_edges} {
+# One chain from its input net to its output pin, as a list of
+# {name master edge}. A lockup latch's edge is the one that opens it, and a
+# block's flops go by the block's master.
+proc trace_chain {start_net end_name segment} {
   set elements {}
   set net $start_net
   while {1} {
@@ -144,10 +147,18 @@ proc trace_chain {start_net end_name segment_edges} {
     set inst [$link getInst]
     set master [[$inst getMaster] getName]
     if {[[$link getMTerm] getName] eq "scan_in"} {
-      foreach edge $segment_edges {
-        lappend elements [list [$inst getName] $master $edge]
+      foreach element $segment {
+        lassign $element inner_master edge
+        if {![string match sg13g2_dl* $inner_master]} {
+          set inner_master $master
+        }
+        lappend elements [list [$inst getName] $inner_master $edge]
       }
       set output [$inst findITerm scan_out]
+    } elseif {[string match sg13g2_dllrq_* $master]} {
+      set edge [expr {[clock_edge $inst GATE_N] eq "rise" ? "fall" : "rise"}]
+      lappend elements [list [$inst getName] $master $edge]
+      set output [$inst findITerm Q]
     } else {
       lappend elements [list [$inst getName] $master [clock_edge $inst]]
       set output [$inst findITerm Q]
@@ -165,12 +176,17 @@ proc trace_chain {start_net end_name segment_edges} {
 }
 
 # Shift cycles from scan input to scan output, with the input changed after
-# a rising edge and the output sampled before the next one
+# a rising edge and the output sampled before the next one. A latch passes
+# its input on in the half period that opens it, so it takes no half period
+# of its own.
 proc shift_cycles {elements} {
   set half 0
   foreach element $elements {
-    set wanted [expr {[lindex $element 2] eq "rise" ? 0 : 1}]
-    incr half
+    lassign $element name master edge
+    set wanted [expr {$edge eq "rise" ? 0 : 1}]
+    if {![string match sg13g2_dl* $master]} {
+      incr half
+    }
     if {$half % 2 != $wanted} {
       incr half
     }
@@ -185,7 +201,7 @@ proc shift_cycles {elements} {
 if {$level eq "channel"} {
   set starts [list [[$block findBTerm scan_in] getNet]]
   set ends   [list scan_out]
-  set segment_edges {}
+  set segment {}
 } else {
   set starts {}
   set ends {}
@@ -193,24 +209,26 @@ if {$level eq "channel"} {
     lappend starts [[[$block findInst u_pad_scan_in$c.u_pad] findITerm p2c] getNet]
     lappend ends   u_pad_scan_out$c.u_pad/c2p
   }
-  set segment_edges [read_segment $::env(SCAN_SEGMENT)]
+  set segment [read_segment $::env(SCAN_SEGMENT)]
 }
 
 set handle [open $chain_file w]
 set status 0
 foreach start $starts end $ends c [lsearch -all $starts *] {
-  if {[catch {trace_chain $start $end $segment_edges} result]} {
+  if {[catch {trace_chain $start $end $segment} result]} {
     puts $handle "chain $c broken 0 0 $result"
     puts "chain $c: $result"
     set status 1
     continue
   }
   lassign $result elements complete last_net
-  set fall_count [llength [lsearch -all -index 2 $elements fall]]
+  set flops [lsearch -all -inline -not -index 1 $elements sg13g2_dl*]
+  set fall_count [llength [lsearch -all -index 2 $flops fall]]
+  set latch_count [expr {[llength $elements] - [llength $flops]}]
   set state [expr {$complete ? "complete" : "broken"}]
-  puts $handle "chain $c $state [llength $elements] [shift_cycles $elements] $fall_count $last_net"
-  puts "chain $c: $state, [llength $elements] flops ($fall_count on the falling edge),\
-        [shift_cycles $elements] shift cycles, last net $last_net"
+  puts $handle "chain $c $state [llength $flops] [shift_cycles $elements] $fall_count $last_net"
+  puts "chain $c: $state, [llength $flops] flops ($fall_count on the falling edge),\
+        lockup latches $latch_count, [shift_cycles $elements] shift cycles, last net $last_net"
   foreach element $elements {
     puts $handle "element $c $element"
   }

@@ -187,6 +187,11 @@ ports  = ["SCAN_IN*", "SCAN_OUT*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the four chains are stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch of chain 0, open while CLK is low, between channel 0's scan_out and the TAP's falling-edge flops, so that the captured bit of the segment's last flop reaches SCAN_OUT[0]"
+
 # ============================================================================
 # Committed views
 # ============================================================================

@@ -35,7 +35,8 @@ foreach file $::env(SCAN_SEGMENT_FILES) {
 # Each chain starts with the blocks that the RTL puts on it, so the RTL and
 # the netlist agree on every block's scan_in. The flops follow, shared out so
 # that the chains are as long as each other. Flops on the falling edge go
-# first, behind the first chain's blocks.
+# first, behind the first chain's blocks, and scan_connect puts a lockup
+# latch in front of them.
 lassign [scan_elements $segment_lengths] falling elements
 set heads {}
 set quotas {}
@@ -79,7 +80,7 @@ foreach chain $chains head $heads in_pin $::env(SCAN_IN_PINS) out_pin $::env(SCA
     [lindex $names 0] [lindex $names end]]
 }
 close $report
-puts "Scan chains stitched, $total flops"
+puts "Scan chains stitched, $total flops, lockup latches $scan_lockups"
 
 # Chains must be balanced to within one block segment
 set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]

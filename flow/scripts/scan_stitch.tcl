@@ -65,11 +65,27 @@ proc term_net { term } {
   return $net
 }
 
+# Clock edge of a clock pin
+# A clock that comes through an inverter captures on the falling edge.
+proc clock_edge { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return rise
+  }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+      return fall
+    }
+  }
+  return rise
+}
+
 # Chain elements
-# An element is {name x y length input output inner source edge}: a scan flop
-# (SCD in, Q out). For a synchronizer, inner is the second stage's SCD and
-# source is the first stage's Q. Hardened blocks with a chain of their own
-# are chained by the RTL and are not elements.
+# An element is {name x y length input output inner source edge clock}: a
+# scan flop (SCD in, Q out) and the clock pin that launches its Q. For a
+# synchronizer, inner is the second stage's SCD and source is the first
+# stage's Q. Hardened blocks with a chain of their own are chained by the
+# RTL and are not elements.
 # A synchronizer's first stage and its second stage form one element, so the
 # first stage is always followed by its own second stage and never ends a chain.
 proc scan_elements { segment_lengths } {
@@ -107,20 +123,15 @@ proc scan_elements { segment_lengths } {
     dict unset flops [$second getName]
     lassign [$meta getLocation] x y
     lappend elements [list [$meta getName] $x $y 2 \
-      [$meta findITerm SCD] [$second findITerm Q] [$second findITerm SCD] [$meta findITerm Q] rise]
+      [$meta findITerm SCD] [$second findITerm Q] [$second findITerm SCD] [$meta findITerm Q] rise \
+      [$second findITerm CLK]]
   }
 
-  # A flop whose clock comes through an inverter captures on the falling edge
   dict for {name inst} $flops {
     lassign [$inst getLocation] x y
-    set clock_net [[$inst findITerm CLK] getNet]
-    set edge rise
-    foreach iterm [$clock_net getITerms] {
-      if { [$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
-        set edge fall
-      }
-    }
-    set element [list $name $x $y 1 [$inst findITerm SCD] [$inst findITerm Q] {} {} $edge]
+    set clock [$inst findITerm CLK]
+    set edge [clock_edge $clock]
+    set element [list $name $x $y 1 [$inst findITerm SCD] [$inst findITerm Q] {} {} $edge $clock]
     if { $edge eq "fall" } {
       lappend falling $element
     } else {
@@ -253,12 +264,61 @@ proc scan_grow { elements quotas ends bucket } {
   return $chains
 }
 
+# Lockup latch
+# A latch open while the clock is low, on the launching flop's own clock,
+# holds the launched bit through the high phase. Its reset is tied off.
+proc scan_lockup { name clock_net d_net x y } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set reset_net [odb::dbNet_create $block ${name}_reset]
+  [$tie findITerm L_HI] connect $reset_net
+  [$latch findITerm RESET_B] connect $reset_net
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm D] connect $d_net
+  set q_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $q_net
+  return $q_net
+}
+
+# Launching clock pin of a chain head: a hardened block's own clock, or none
+# at a scan input port. A block's segment ends on a rising-edge flop of its
+# clock, because every level puts its falling-edge flops at its chain heads.
+proc head_clock { in_term } {
+  if { [string match *dbBTerm $in_term] || ![[[$in_term getInst] getMaster] isBlock] } {
+    return ""
+  }
+  set clock [[$in_term getInst] findITerm clk]
+  if { $clock eq "NULL" } {
+    return ""
+  }
+  return $clock
+}
+
+set scan_lockups 0
+
 # Connect one chain from its input net through every element to its output.
-# A tie cell left driving nothing at the output is removed.
+# A rising-edge element directly ahead of a falling-edge flop would lose its
+# captured bit at the first unload edge, so a lockup latch goes between them,
+# next to the falling-edge flop. A tie cell left driving nothing at the
+# output is removed.
 proc scan_connect { chain in_term out_term } {
   set net [term_net $in_term]
+  set clock [head_clock $in_term]
+  set last_edge [expr { $clock eq "" ? "" : [clock_edge $clock] }]
   foreach element $chain {
-    lassign $element name x y length input output inner source edge
+    lassign $element name x y length input output inner source edge element_clock
+    if { $last_edge eq "rise" && $edge eq "fall" } {
+      set net [scan_lockup scan_lockup_$::scan_lockups [$clock getNet] $net $x $y]
+      incr ::scan_lockups
+    }
+    set clock $element_clock
+    set last_edge $edge
     $input disconnect
     $input connect $net
     if { $inner ne "" } {
