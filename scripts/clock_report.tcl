@@ -84,9 +84,13 @@ line "chip run %s, channel run %s" $chip_run $channel_run
 line ""
 
 # Clock pin of each register, by the register's name
+# Spare flops have their clock tied low and are left out.
 set clock_pin [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pin [name [get_cells -of_objects $pin]] $pin
+  set register [name [get_cells -of_objects $pin]]
+  if {![string match spare_* [lindex [split $register ./] end]]} {
+    dict set clock_pin $register $pin
+  }
 }
 
 # ============================================================================
@@ -249,12 +253,15 @@ if {[llength $stage]} {
 close $table
 
 # Tree of one bank
-# The read path from the first bank's SRAM into one of its output registers,
-# with both clock paths from the root, for the run record
+# The read path from the first bank's SRAM into one of its output registers
+# on the SRAM's own branch, with both clock paths from the root
 set banks [lsort [lmap cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_256x64*" *] { name $cell }]]
 if {[llength $banks]} {
   set bank [get_cells [lindex $banks 0]]
-  set registers [lsort [lmap pin [output_registers $bank] { name [get_cells -of_objects $pin] }]]
+  set branch [lindex [clock_driver [get_pins -of_objects $bank -filter "name == A_CLK"]] 1]
+  set registers [lsort [lmap pin [output_registers $bank] {
+    expr {[lindex [clock_driver $pin] 1] eq $branch ? [name [get_cells -of_objects $pin]] : [continue]}
+  }]]
   if {[llength $registers]} {
     report_checks -path_delay max -from $bank -to [get_cells [lindex $registers 0]] \
       -format full_clock_expanded -fields {fanout} -digits 3 > $report_dir/$corner/bank_tree.txt

@@ -258,10 +258,13 @@ def main():
                   for (select, bit), indices in used.items() if len(indices) > 1]
 
     # Every sequential cell must sit in a chain, except the clock gates,
-    # whose latches are open while the clock is low
+    # whose latches are open while the clock is low, and the spare flops,
+    # which are kept off the chains with every input tied
     chained = {e["name"] for e in elements} | set(lockups)
+    spares = [name for name, master in state
+              if name not in chained and re.split(r"[./]", name)[-1].startswith("spare_")]
     loose = [f"{name} ({master})" for name, master in state
-             if name not in chained and not re.match(r"sg13g2_s?lgcp", master)]
+             if name not in chained and name not in spares and not re.match(r"sg13g2_s?lgcp", master)]
 
     # RTL register bits with no netlist flop
     constants = [(select, bit, value) for select, bit, value in chip.constants]
@@ -372,7 +375,7 @@ def main():
         for e in merged:
             handle.write(f"  {e['name']} : {' '.join(f'{s}[{b}]' for s, b in e['registers'])}\n")
         for title, items in (("unmatched_flops", unmatched), ("unobserved_flops", unobserved),
-                             ("lockup_latches", lockups), ("loose_flops", loose),
+                             ("lockup_latches", lockups), ("spare_flops", spares), ("loose_flops", loose),
                              ("duplicated_flops", duplicated),
                              ("rtl_without_flop", missing),
                              ("rtl_constant", [f"{s}[{b}]={v}" for s, b, v in constants]),
@@ -383,7 +386,7 @@ def main():
 
     print(f"note  {len(elements)} chained flops, {len(elements) - len(unmatched)} matched to RTL "
           f"registers ({len(merged)} to several), {len(unmatched)} unmatched, {len(duplicated)} sharing one, "
-          f"{len(loose)} outside the chains")
+          f"{len(spares)} spare flops and {len(loose)} other flops outside the chains")
     print(f"note  RTL register bits without a flop: {len(missing)} held at reset, "
           f"{len(constants)} set to their constant, {len(dropped)} without fanout")
     print(f"note  lockup latches on the chains: {' '.join(lockups) or 'none'}")

@@ -1,6 +1,36 @@
 # Changes
 
+Each release is named by its commit. The repository carries no tags.
+
+## 1.1
+
+Release 1.1 closes the project-check misses of 1.0 and prepares the layout
+for metal-only fixes. The RTL is unchanged. The release run, its verdicts and
+its figures are in runs/009-release-1.1.rst and runs/signoff.csv.
+
+- The ECO's far clock-sink buffering moves only flops and latches, so every
+  SRAM clock pin stays on its output registers' branch, and the clock report
+  passes.
+- A lockup latch, open while CLK is low, stands between channel 0's segment
+  and the TAP's falling-edge flops in chain 0, so every scan flop's captured
+  bit reaches its SCAN_OUT. The capture check compares every flop of both
+  levels and fails on a chain with a rising-edge flop directly ahead of a
+  falling-edge one.
+- Spare cell groups (flip-flops, NAND2, NOR2, inverters, AND-OR-invert,
+  OR-AND-invert, MUX2 and XOR2 with tie cells) lie at both levels within
+  150 um of every row site, fixed, dont_touch and off the chains.
+  scripts/spare_list.py lists them.
+- Decap cells fill every gap of four sites or more ahead of plain fill.
+  scripts/decap_cap.py measures their capacitance, and
+  scripts/decap_report.py counts it for each level.
+- Worst setup, hold and shift paths of each level are excerpted from the
+  sign-off reports by scripts/path_excerpts.py.
+- The specification gives the 300 um centre gap, and the integration notes
+  describe the spare cells and decap.
+
 ## 1.0
+
+Release 1.0 is commit 95e0ecf.
 
 First hand-off release of the chip (obb_chip) and its channel partition
 (obb_channel). The release run, its verdicts and its figures are in
