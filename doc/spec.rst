@@ -464,10 +464,11 @@ top edge on the keep-out's lower edge), and the north strip, C/6 high, with
 capture, the estimator with u_epoch and u_profile, and the keep-out at its
 east end. Each row leaves a gap at the core's centre line for the crossbar's
 vertical bar. The channel blocks count as macros at the chip. The outline
-below is fixed at RTL freeze. Synthesis gives 270,445 um2 of standard cells
-at the chip and 1,833,211 um2 of macros (ten SRAMs and four channel blocks
-of 622.08 x 385.56 um), so the 53% core side is 1,992.30 um, rounded to
-1,992.48 x 1,995.84 um on the site grid (52.9%). That is above the bank-row
+below is fixed at RTL freeze. Synthesis gave 270,445 um2 of standard cells
+at the chip then, and 1,833,211 um2 of macros (ten SRAMs and four channel
+blocks of 622.08 x 385.56 um), so the 53% core side is 1,992.30 um, rounded
+to 1,992.48 x 1,995.84 um on the site grid (52.9%). In release 1.1
+synthesis gives 270,417 um2, still 52.9%. That is above the bank-row
 minimum of 2 x 784.48 um plus the gap. The gap is 300 um. About 770 nets
 cross the middle band vertically and reach the north through the gaps of rows
 N2 and N1. At 120 um the global route had 449 overflows on Metal2 and Metal4,
@@ -475,3 +476,9 @@ and at 200 um it still had 168, all where the 360 um column between the
 channel stacks narrows into the gap below row N2. At 300 um it has none, and
 the banks keep 62 um to the core's east and west edges. The die is
 2,712.48 x 2,721.60 um (7.38 mm2), and the keep-out is a 332 um square.
+
+Both levels carry spare cell groups for metal-only fixes, on a 200 um grid
+over the rows with more groups beside the macros, so that every row site has
+a group within 150 um. The channel has 8 groups and the chip's own area 80.
+Every gap of four sites or more in the rows holds a decap cell, and the
+keep-out holds no cell. The integration notes (section 8) describe both.

@@ -125,14 +125,14 @@ Each chain k starts with channel k's block, as ``rtl/obb_core.sv`` connects
 them (SCAN_IN[k] drives the scan_in of ``u_core.g_channel[k].u_channel``), and
 continues from the block's scan_out through the chip's flops to the gate in
 front of SCAN_OUT[k]. The table below was traced from the routed databases of
-``make signoff`` at commit 1133b6b (run S7), before chain 0 had its lockup
-latch. Each channel segment holds 1,140 flops.
+``make signoff`` at commit aed93d4 (runs S8 and S9). Each channel segment
+holds 1,140 flops.
 
 ===== ======= ======== ====== ======= ====== ==============================
 chain SCAN_IN SCAN_OUT flops  falling shift  channel block (position)
       pin     pin             edge    cycles
 ===== ======= ======== ====== ======= ====== ==============================
-0     30      38       1,909  2       1,908  g_channel[0] (1)
+0     30      38       1,909  2       1,909  g_channel[0] (1)
 1     32      40       1,909  0       1,909  g_channel[1] (1)
 2     34      42       1,908  0       1,908  g_channel[2] (1)
 3     36      44       1,909  0       1,909  g_channel[3] (1)
@@ -160,9 +160,10 @@ a falling-edge flop, so a new chain order gets its latch too.
 With the latch the pair takes as many shift cycles as two rising-edge flops.
 A chain whose falling-edge flops all stand behind a lockup latch therefore
 shifts in as many cycles as it has flops, so chain 0 needs 1,909 cycles for
-its 1,909 flops, one more than in the table, and the longest chain, which
-sets the load, still takes 1,909 cycles. No flop holds an inverted copy of its scan input, and all
-3,075 chip flops and 1,140 flops of each channel are on the chains. The scan
+its 1,909 flops. No flop holds an inverted copy of its scan input, and all
+3,075 chip flops and 1,140 flops of each channel are on the chains. The
+spare flops (two in each spare group, integration notes section 8) are on no
+chain, with their clock, reset and D tied low. The scan
 shift simulation (``scripts/scan_shift.sh``) shifts a 0011 pattern and a
 random pattern through every chain at 25 MHz on the placed database in CI,
 without timing, and ``scripts/scan_capture.sh`` loads a random state,
@@ -172,10 +173,9 @@ The capture check compares every scan flop of both levels with the RTL. It
 fails if any flop cannot be compared, which is a flop without an RTL
 register of its own or a rising-edge flop directly ahead of a falling-edge
 one without a lockup latch, and ``tests/cases/scan_lockup_bad.tcl`` shows it
-failing on a chip whose latch is removed. With the latch, all 7,635 flops are
-compared on the placed databases. The table and the final netlists predate
-the latch, so the next full run must still confirm 1,909 shift cycles for
-chain 0 and every flop compared on the final netlists.
+failing on a chip whose latch is removed. Spare flops are listed apart and
+not compared. On the final netlists of S8 and S9 all 7,635 chained flops
+are compared in 4 seeds with no difference from the RTL.
 
 7. IDCODE
 =========
@@ -190,13 +190,13 @@ first.
 8. Timing in the test modes
 ===========================
 
-Run S7 meets setup and hold in shift and capture at every corner, with the
+Run S9 meets setup and hold in shift and capture at every corner, with the
 tester timing of section 3. Its worst figures are these.
 
 ================================ ===========================================
-item                             figure at S7
+item                             figure at S9
 ================================ ===========================================
-setup, shift and capture         +0.311 ns at the slow corner
-hold, shift                      +0.030 ns at the fast corner
-hold, capture                    +0.030 ns at the fast corner
+setup, shift and capture         +0.404 ns at the slow corner
+hold, shift                      +0.024 ns at the fast corner
+hold, capture                    +0.024 ns at the fast corner
 ================================ ===========================================

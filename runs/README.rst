@@ -267,6 +267,24 @@ folder.
      - 0 global
      - 0 (deck)
      - 399,050
+   * - S8
+     - channel
+     - sign-off, whole
+     - +0.106
+     - 0.000
+     - +0.094 fast
+     - 0 global
+     - 0 (deck)
+     - 168,130
+   * - S9
+     - chip
+     - sign-off, whole
+     - +0.263
+     - 0.000
+     - +0.024 capture
+     - 0 global
+     - 0 (deck)
+     - 417,713
 
 Records:
 
@@ -284,13 +302,16 @@ Records:
 * 007-closure.rst: S3 and S4, the closure of S2's misses by class.
 * 008-release.rst: S5 to S7, the misses of S4, the ECO's electrical repair,
   the SRAM clock branches and release 1.0.
+* 009-release-1.1.rst: S8 and S9, the SRAM clock branches, the lockup latch,
+  spare cells, decap and release 1.1.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
 the views of R3; T2 had a 120 um centre gap and T3 has 200 um. R4 and S2
 ran at 35b9de6, S3 and S4 at 4ae3800, S5 and S6 at a757511 (their
 sign-off again at 6eb5c33, with the pending rows they closed removed) and S7
-at 1133b6b. S5 reused S3's routed channel, and S6 and S7 its views. From R2
+at 1133b6b. S5 reused S3's routed channel, and S6 and S7 its views. S8 and
+S9 ran together at aed93d4 from an empty build in 214 minutes. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -299,6 +320,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S7) and channel_final.png (R3)
+report. The layout pictures chip_final.png (S9) and channel_final.png (S8)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

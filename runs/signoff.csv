@@ -1,30 +1,30 @@
 name,figure,value
 channel,bench_pass_cycles,9360
 channel,bench_read_latency_cycles,4
-channel,cell_area_um2,166259
+channel,cell_area_um2,168130
 channel,core_area_um2,226887
 channel,die_area_um2,239849
 channel,excepted_endpoints,0
 channel,exceptions,6
-channel,hold_slack_ns,0.083389
+channel,hold_slack_ns,0.093761
 channel,period_ns,7.142
-channel,power_mw,3.813
-channel,setup_slack_ns,0.116081
+channel,power_mw,3.81452
+channel,setup_slack_ns,0.106414
 channel,synth_cells,8304
 channel,timed_endpoints,10362
-channel,wire_length_um,414837
+channel,wire_length_um,416006
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,399050
+chip,cell_area_um2,417713
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
-chip,excepted_endpoints,18848
+chip,excepted_endpoints,18800
 chip,exceptions,28
-chip,hold_slack_ns,0.030068
+chip,hold_slack_ns,0.024382
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,45.8625
-chip,setup_slack_ns,0.156501
+chip,power_mw,45.6148
+chip,setup_slack_ns,0.263256
 chip,synth_cells,13849
-chip,timed_endpoints,31162
-chip,wire_length_um,2.69527e+06
+chip,timed_endpoints,31139
+chip,wire_length_um,2.68404e+06

@@ -5,8 +5,16 @@ Each release is named by its commit. The repository carries no tags.
 ## 1.1
 
 Release 1.1 closes the project-check misses of 1.0 and prepares the layout
-for metal-only fixes. The RTL is unchanged. The release run, its verdicts and
-its figures are in runs/009-release-1.1.rst and runs/signoff.csv.
+for metal-only fixes. The RTL is unchanged. `make signoff` ran from an empty
+build at commit aed93d4 (runs S8 and S9), and the release is the commit that
+records it. The run, its verdicts and its figures are in
+runs/009-release-1.1.rst and runs/signoff.csv.
+
+Neither level is signed off in 1.1. The channel's sign-off failed only on
+its committed views, which were still 1.0's (they are committed since
+362a5c2), and the chip's only on its levels check, which follows the
+channel, and its two pending rows. Flat timing misses by 0.117 ns at the
+slow corner in func from SCAN_IN[0] into channel 0's first scan flop.
 
 - The ECO's far clock-sink buffering moves only flops and latches, so every
   SRAM clock pin stays on its output registers' branch, and the clock report
