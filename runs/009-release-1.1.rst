@@ -212,6 +212,16 @@ other misses are its two pending rows. The views built by this run are
 committed (362a5c2). The tool row routing:top_layer was tried again with
 signoff 1.6d and gives the same 24 pad nets on TopMetal2.
 
+Sign-off was then run again on the same layouts at commit fe3a45e, which
+holds the committed views and this record, one level a session, without
+recording. The chip's levels check found the channel's passing run::
+
+    SIGNOFF PASS channel: 29 passed; not applicable: frozen, macros, levels, goals, faults
+    SIGNOFF OPEN chip (not signed off): 30 passed; open: routing, electrical; not applicable: frozen, faults
+
+These verdicts judge the layouts of the empty-build run with the corrected
+views. They were not given by one empty-build run at one commit.
+
 Every figure of ``runs/signoff.csv`` against 1.0 (S5 channel, S7 chip):
 
 ======== ========================== ============ ============
@@ -315,7 +325,6 @@ run, since a change to the flow needs another whole run.
   in 1.0, with erratum E5.
 - routing:top_layer (tool, pending): tried again on S9, same 24 pad nets.
 - Flat timing, func slow: -0.117 ns from SCAN_IN[0] (section 6, pending).
-- The sign-off and capture-check results of 1.1 come from one empty-build
-  run at aed93d4 and, for the capture check, from the corrected check run
-  again on that layout. The views committed afterwards (362a5c2) were not
-  signed off in a run of their own.
+- The verdicts with the committed views and the passing capture check come
+  from sign-off and the corrected check run again on the layouts of the
+  empty-build run at aed93d4, not from one empty-build run at one commit.
