@@ -10,10 +10,12 @@ build at commit aed93d4 (runs S8 and S9), and the release is the commit that
 records it. The run, its verdicts and its figures are in
 runs/009-release-1.1.rst and runs/signoff.csv.
 
-Neither level is signed off in 1.1. The channel's sign-off failed only on
-its committed views, which were still 1.0's (they are committed since
-362a5c2), and the chip's only on its levels check, which follows the
-channel, and its two pending rows. Flat timing misses by 0.117 ns at the
+In that run the channel's sign-off failed only on its committed views,
+which were still 1.0's, and the chip's only on its levels check, which
+follows the channel, and its two pending rows. With the views committed,
+sign-off of the same layouts at fe3a45e gives SIGNOFF PASS for the channel
+and SIGNOFF OPEN for the chip on the TDO pad load and the routing-layer
+tool row. Flat timing misses by 0.117 ns at the
 slow corner in func from SCAN_IN[0] into channel 0's first scan flop.
 
 - The ECO's far clock-sink buffering moves only flops and latches, so every

@@ -21,19 +21,20 @@ the north strip and the empty north-east keep-out.
 Releases are named by their commit, since the repository carries no tags.
 Release 1.0 is commit 95e0ecf. Release 1.1 ran `make signoff` from an empty
 build in a fresh clone at commit aed93d4 (runs S8 and S9, 214 minutes, record
-runs/009-release-1.1.rst), and its views, records and corrected capture check
-followed in later commits.
+runs/009-release-1.1.rst). In that run the channel failed only `rebuilt`,
+since the committed views were still 1.0's, and the chip failed only
+`levels`, which follows the channel, beside its two pending rows. With the
+views built by S8 committed, sign-off ran again on the same layouts at
+commit fe3a45e:
 
 | level | verdict | open |
 |---|---|---|
-| channel | SIGNOFF FAIL (S8) on `rebuilt` alone: the committed views were 1.0's; the views built by S8 are committed since 362a5c2 | none in the layout |
-| chip | SIGNOFF FAIL (S9) on `levels` alone, which follows the channel's verdict, and open on the TDO pad load and the routing layer (tool) | TDO pad load, routing layer (tool) |
+| channel | **SIGNOFF PASS** (S8, signed off again at fe3a45e) | none |
+| chip | SIGNOFF OPEN (S9, at fe3a45e), not signed off | TDO pad load, routing layer (tool) |
 
-Neither level is signed off in 1.1. Apart from the committed views, which
-made the channel fail and the chip's levels check with it, sign-off found
-only the chip's two pending rows. The project's flat timing fails by 0.117 ns
-at the slow corner on the func bound of SCAN_IN[0] (open items). The channel
-was signed off (SIGNOFF PASS) in 1.0, run S5.
+The chip is not signed off. Its two open items stand in `signoff/pending`
+with their reasons. The project's flat timing fails by 0.117 ns at the slow
+corner in func on the scan-data bound of SCAN_IN[0] (open items).
 
 ## RTL freeze
 
@@ -166,9 +167,9 @@ Every sign-off miss stands in `signoff/pending` with its reason. Open at S9:
   sign-off ends the bound at the channel pin, through a view that takes off
   the channel's clock latency. The data is dead in func. The fix, a hold
   repair that sees the func bound, was not run (runs/009, section 6).
-- **Sign-off of 1.1's views:** the views committed after S8 (362a5c2) were
-  not signed off in a run of their own, so neither level has SIGNOFF PASS
-  in 1.1.
+- **One-commit run:** the verdicts above and the passing capture check come
+  from sign-off and the corrected check run again on the layouts of the
+  empty-build run at aed93d4, not from one empty-build run at one commit.
 - **Simulation reset:** from random start values the clk-domain reset
   synchronizer may start asserted, and then the gated channel datapath sees
   no reset edge in simulation. The chip bench holds TEST_MODE high across
