@@ -7,7 +7,7 @@ Run 009: release 1.1, runs S8 and S9
 ==========================================
 
 Release 1.1 closes the two project-check misses of 1.0, adds spare cells and
-decap at both levels, and was built and signed off from an empty build. The
+decap at both levels, and was built from an empty build and signed off. The
 RTL is unchanged since the freeze. S8 is the channel's and S9 the chip's
 layout and sign-off in one ``make signoff`` at commit aed93d4, in a fresh
 clone with an empty ``build/`` and six flow threads. The run took 12,863 s
