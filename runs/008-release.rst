@@ -211,6 +211,6 @@ session, with ``signoff run ... --release``::
 
 The chip fails the release bars on its two pending rows, which the release
 run does not accept as open: routing:top_layer (a tool row) and the TDO
-pad's load (section 6). Release 1.0 is tagged with the chip not signed off,
+pad's load (section 6). Release 1.0 (commit 95e0ecf) went out with the chip not signed off,
 and the README says so. ``make release`` built the hand-off folder of S7 with
 26 files and its manifest.
