@@ -148,7 +148,7 @@ set_input_delay 0.0 -clock async [get_ports {RST_N TRST_N TRIG}]
 
 # In func, SCAN_IN carries nothing that a register reads (see scan data in
 # func below), so it has no budget of its own and launches on the virtual
-# clock. Its paths to the channels' scan_in pins are bounded as scan data.
+# clock. Its paths are false in func.
 if {$functional} {
   set_input_delay 0.0 -clock async [get_ports SCAN_IN*]
 }
@@ -186,6 +186,11 @@ if {$functional} {
     # Scan data is dead while SCAN_EN is 0 (proof above), so hold is not checked
     set_false_path -hold -to $scan_data
   }
+  # SCAN_IN reaches nothing but SCD pins and the channels' scan_in pins, so by
+  # the same proof no value on it reaches a register in func. Its paths are not
+  # timed in func; they keep the tester's budget in shift and capture. Chain
+  # links from flops inside the die keep the bound above.
+  set_false_path -from [get_ports SCAN_IN*]
 }
 
 # ============================================================================

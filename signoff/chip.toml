@@ -72,7 +72,7 @@ lib  = { slow = "$channel/views/obb_channel_slow.lib", typical = "$channel/views
 # ============================================================================
 
 # SCAN_OUT is held low by TEST_MODE in func and gets a whole period. SCAN_IN
-# carries nothing that a register reads in func and is bounded as scan data.
+# carries nothing that a register reads in func, where its paths are false.
 [[timing.port]]
 name      = ["SCAN_OUT*"]
 modes     = ["func"]

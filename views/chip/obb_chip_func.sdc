@@ -7102,6 +7102,11 @@ set_false_path -hold\
            [get_pins {u_core.u_xbar.u_bank7.req_ren_reg/SCD}]\
            [get_pins {u_core.u_xbar.u_bank7.req_rep_reg/SCD}]\
            [get_pins {u_core.u_xbar.u_bank7.req_wen_reg/SCD}]]
+set_false_path\
+    -from [list [get_ports {SCAN_IN[0]}]\
+           [get_ports {SCAN_IN[1]}]\
+           [get_ports {SCAN_IN[2]}]\
+           [get_ports {SCAN_IN[3]}]]
 ###############################################################################
 # Environment
 ###############################################################################
