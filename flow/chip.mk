@@ -11,6 +11,9 @@ export RTL_FILES        ?= $(filter-out rtl/obb_channel.sv,$(shell python3 -c \
 export SDC_FILE         ?= constraints/chip.sdc
 export SIGNOFF_MODE     := func
 
+# Only SCAN_IN reaches a channel's scan_in, and its paths are false in func
+export UNTIMED_FUNC_ENDPOINTS := u_core.g_channel*/scan_in
+
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
                RM_IHPSG13_2P_256x16_c2_bm_bist

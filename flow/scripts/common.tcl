@@ -111,9 +111,51 @@ proc stage_reports { stem { setup_scene "" } { hold_scene "" } } {
 }
 
 # Timing setup must leave no endpoint untimed
+# In func, the pins of UNTIMED_FUNC_ENDPOINTS may stay untimed, because the
+# level's SDC makes every path to them false there.
 proc check_constraints { } {
-  run_checked {unconstrained endpoint} "untimed endpoint" \
-    check_setup -verbose -unconstrained_endpoints
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set output [utl::teeStringEnd]
+
+  set accepted {}
+  if { $::env(SIGNOFF_MODE) eq "func" && [info exists ::env(UNTIMED_FUNC_ENDPOINTS)] } {
+    set accepted $::env(UNTIMED_FUNC_ENDPOINTS)
+  }
+  set count 0
+  set untimed {}
+  set listing 0
+  foreach line [split $output \n] {
+    if { [regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count] } {
+      set listing 1
+    } elseif { $listing && [regexp {^\s+(\S+)\s*$} $line -> pin] } {
+      lappend untimed $pin
+    } else {
+      set listing 0
+    }
+  }
+  if { [llength $untimed] != $count || ($count == 0 && [regexp {unconstrained endpoint} $output]) } {
+    utl::error FLW 2 "cannot read the unconstrained endpoints of check_setup\n$output"
+  }
+
+  set left {}
+  foreach pin $untimed {
+    set matched 0
+    foreach pattern $accepted {
+      if { [string match $pattern $pin] } {
+        set matched 1
+      }
+    }
+    if { !$matched } {
+      lappend left $pin
+    }
+  }
+  if { [llength $left] } {
+    utl::error FLW 1 "untimed endpoint\n$output"
+  }
+  if { [llength $untimed] } {
+    puts "Untimed in func by the SDC: [join $untimed {, }]"
+  }
 }
 
 # Both supplies must reach every instance pin
