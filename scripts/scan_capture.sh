@@ -12,6 +12,8 @@ channel_dir=${CHANNEL_DIR:-build/channel}
 chip_odb=${CHIP_ODB:-$chip_dir/6_final.odb}
 channel_odb=${CHANNEL_ODB:-$channel_dir/6_final.odb}
 work=${SCAN_CAPTURE_WORK:-build/scan_capture}
+chip_design=${CHIP_DESIGN:-designs/chip.json}
+channel_design=${CHANNEL_DESIGN:-designs/channel.json}
 threads=${THREADS:-4}
 seeds=${SCAN_SEEDS:-1 2 3 4}
 time_limit=${SCAN_TIME_LIMIT:-300}
@@ -29,7 +31,7 @@ fail() {
 for tool in openroad yosys verilator python3; do
     command -v $tool >/dev/null || fail "$tool not found"
 done
-for file in "$chip_odb" "$channel_odb" "$stdcell_lib" "$io_lib" designs/chip.json designs/channel.json; do
+for file in "$chip_odb" "$channel_odb" "$stdcell_lib" "$io_lib" "$chip_design" "$channel_design"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
 
@@ -51,8 +53,8 @@ done
 file_list() {
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
-mapfile -t chip_rtl < <(file_list designs/chip.json) || fail "cannot read designs/chip.json"
-mapfile -t channel_rtl < <(file_list designs/channel.json) || fail "cannot read designs/channel.json"
+mapfile -t chip_rtl < <(file_list "$chip_design") || fail "cannot read $chip_design"
+mapfile -t channel_rtl < <(file_list "$channel_design") || fail "cannot read $channel_design"
 [ "${#chip_rtl[@]}" -gt 0 ] && [ "${#channel_rtl[@]}" -gt 0 ] || fail "empty RTL file list"
 
 rm -rf "$work"

@@ -2,6 +2,7 @@
 # spare_list.py : spare cell groups of both levels, by region
 # ============================================================================
 
+import fnmatch
 import math
 import os
 import re
@@ -19,6 +20,7 @@ REACH_UM = 150.0
 SAMPLE_UM = 10.0
 GROUP = re.compile(r"^(spare_\d+_\d+)_(\w+?)_(\d+)$")
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+IN_USE = os.environ.get("SPARES_IN_USE", "").split()
 failures = []
 
 
@@ -71,6 +73,7 @@ def level(name, block):
 
     # Ties, open outputs, placement and scan
     rows = []
+    in_use = []
     for group, insts in sorted(groups.items()):
         ties = {inst.getName() for inst in insts if inst.getMaster().getName() in TIES}
         for inst in insts:
@@ -81,6 +84,15 @@ def level(name, block):
                 kind = iterm.getSigType()
                 if kind in ("POWER", "GROUND") and (iterm.getNet() is None or iterm.getNet().getSigType() != kind):
                     failures.append(f"{name}: {inst.getName()}/{iterm.getMTerm().getName()} is on no {kind} net")
+            # A fix lifts dont_touch on the spares that it connects. Those that
+            # SPARES_IN_USE names are listed as in use instead of being held
+            # to their ties, and any other connection fails.
+            outputs = [iterm.getNet() for iterm in signal_pins(inst, "OUTPUT")]
+            connected = any(net is not None and (len(net.getITerms()) > 1 or net.getBTerms()) for net in outputs)
+            allowed = any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in IN_USE)
+            if not inst.isDoNotTouch() and connected and allowed:
+                in_use.append((group, inst))
+                continue
             if not inst.isDoNotTouch():
                 failures.append(f"{name}: {inst.getName()} is not dont_touch")
             if master in TIES:
@@ -136,8 +148,13 @@ def level(name, block):
             continue
         cell_area += master.getWidth() * master.getHeight() / dbu / dbu
     row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows()) / dbu / dbu
+    used = []
+    for group, inst in in_use:
+        pins = " ".join(f"{iterm.getMTerm().getName()}={iterm.getNet().getName() if iterm.getNet() else '-'}"
+                        for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL")
+        used.append(f"{group:12} {inst.getName():28} {inst.getMaster().getName():16} {pins}")
     return {"name": name, "groups": rows, "worst": worst, "worst_at": worst_at, "cell_area": cell_area,
-            "row_area": row_area}
+            "row_area": row_area, "used": used}
 
 
 channel = level("channel", load(channel_path))
@@ -169,13 +186,19 @@ with open(output, "w") as listing:
                 kinds = " ".join(f"{kind}x{count}" for kind, count in sorted(group["kinds"].items()))
                 listing.write(f"{result['name']:8} {name:11} {group['group']:12} {group['x_um']:8.1f} "
                               f"{group['y_um']:8.1f} {group['cells']:3d} {group['area']:7.1f}  {kinds}\n")
+        listing.write(f"level {result['name']}: {len(result['used'])} spare cells in use\n")
+        for line in result["used"]:
+            listing.write(f"{result['name']:8} in use      {line}\n")
 print(f"Wrote {output}")
 for result in (channel, chip):
-    print(f"{result['name']}: {len(result['groups'])} groups, farthest row site {result['worst']:.0f} um")
+    print(f"{result['name']}: {len(result['groups'])} groups, farthest row site {result['worst']:.0f} um, "
+          f"{len(result['used'])} spare cells in use")
 
 if failures:
     for failure in failures[:40]:
         print(f"FAIL  spare_list  {failure}")
     print(f"FAIL  spare_list  {len(failures)} problems")
     sys.exit(1)
-print("PASS  spare_list  every spare input tied within its group, every output open, every supply pin on its net, every group fixed")
+in_use = len(channel["used"]) + len(chip["used"])
+print(f"PASS  spare_list  every unused spare input tied within its group, every output open, every supply pin "
+      f"on its net, every group fixed; {in_use} spare cells in use")
