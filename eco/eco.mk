@@ -20,6 +20,9 @@ channel-eco channel-eco-gds channel-eco-xor channel-eco-xor-test channel-eco-wir
 
 else ifeq ($(LEVEL),channel)
 
+# A session run in the fix's own folder (its views) takes the flow's rules
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
+
 E := $(ECO_BUILD_DIR)
 ECO_TIMED = /usr/bin/time -f "$@ %e s" -a -o $(E)/run_times.txt
 
@@ -81,5 +84,6 @@ $(E)/base_xor_bad.txt: $(E)/6_final.gds eco/base_xor.py eco/tests/base_xor_bad.s
 	$(ECO_TIMED) eco/tests/base_xor_bad.sh $(E)/6_final.gds 2>&1 | tee $(E)/logs/base_xor_bad.log
 	cp $(E)/logs/base_xor_bad.log $@
 
+endif
 endif
 endif
