@@ -10,7 +10,7 @@ export ECO_CHIP    := $(CURDIR)/build/chip-eco
 
 ifeq ($(LEVEL),)
 
-.PHONY: channel-eco-views chip-eco release-eco
+.PHONY: channel-eco-views chip-eco chip-eco-xor release-eco
 
 # Timing views and abstract of the fixed channel, one corner a session
 channel-eco-views:
@@ -22,6 +22,11 @@ channel-eco-views:
 # The chip's own database is unchanged; its GDS takes the fixed channel
 chip-eco:
 	$(MAKE) --no-print-directory LEVEL=chip eco-gds
+
+# Base layers of the chip's GDS against the release's
+chip-eco-xor:
+	$(PYTHON_EXE) eco/base_xor.py build/chip/6_final.gds $(ECO_CHIP)/6_final.gds \
+	  2>&1 | tee $(ECO_CHIP)/logs/base_xor.log
 
 # Hand-off views of release 1.3
 release-eco:

@@ -100,6 +100,7 @@ step eco-layout      make channel-eco channel-eco-gds
 step eco-xor         make channel-eco-xor
 step eco-views       make channel-eco-views
 step eco-chip        make chip-eco
+step eco-chip-xor    make chip-eco-xor
 step eco-release     make release-eco
 step signoff-channel-eco signoff run signoff/channel_eco.toml --record --out build/signoff/channel_eco-full -j "$jobs"
 step signoff-chip-eco    signoff run signoff/chip_eco.toml    --record --out build/signoff/chip_eco-full    -j "$jobs"
