@@ -128,6 +128,14 @@ from   = ["RST_N"]
 modes  = ["shift", "capture"]
 reason = "the reset bypass takes the RST_N pad to every flop's reset in the test modes, and the tester holds RST_N high in shift"
 
+# Scan data
+[[crossing]]
+scheme = "other"
+from   = ["SCAN_IN*"]
+to     = ["u_core.g_channel[*].u_channel.scan_in"]
+modes  = ["func"]
+reason = "scan data reaches only each chain head's first scan flop, which takes it only while SCAN_EN is 1; in func SCAN_EN is 0, equiv and rtl prove the netlist equal to the RTL without scan, and the SDC makes these paths false. In shift and capture SCAN_IN is timed on CLK within the tester's budget"
+
 # Resets
 [[crossing]]
 scheme = "synchroniser"
