@@ -283,6 +283,15 @@ corrected in this design. Each has a workaround for the host or the board.
        it as open, and the 25 ns TDO budget is met on the extrapolated delay.
      - Keep the board's load on TDO, trace and the next device's TDI
        together, at 9.75 pF or less, where the pad's tables hold.
+   * - E6
+     - A scan load or capture cycle can leave a channel's datapath clock
+       stopped with a replay word part-way through its four groups. When the
+       next pass starts the clock, those leftover groups issue first and
+       reach the correlation sums after the pass has cleared them, so the
+       pass's results are wrong. Found by analysis and a channel-level
+       simulation, not by the chip testbench.
+     - Pulse RST_N after any use of TEST_MODE and before the first
+       functional pass, as for E3.
 
 8. Spare cells and decap
 ========================

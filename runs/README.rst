@@ -285,6 +285,33 @@ folder.
      - 0 global
      - 0 (deck)
      - 417,713
+   * - S10
+     - channel
+     - sign-off, whole
+     - +0.106
+     - 0.000
+     - +0.094 fast
+     - 0 global
+     - 0 (deck)
+     - 168,130
+   * - S11
+     - chip
+     - sign-off, whole
+     - +0.175
+     - 0.000
+     - +0.021 capture
+     - 0 global
+     - 0 (deck)
+     - 419,290
+   * - S12
+     - channel
+     - E3 fix, sign-off
+     - +0.037
+     - 0.000
+     - +0.094 fast
+     - 0 global
+     - 0 (deck)
+     - 168,130
 
 Records:
 
@@ -304,6 +331,8 @@ Records:
   the SRAM clock branches and release 1.0.
 * 009-release-1.1.rst: S8 and S9, the SRAM clock branches, the lockup latch,
   spare cells, decap and release 1.1.
+* 010-release-1.2.rst: S10 and S11, scan data in func and the run for
+  release 1.2, and S12, a trial of the E3 fix on S10's channel.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -311,7 +340,10 @@ the views of R3; T2 had a 120 um centre gap and T3 has 200 um. R4 and S2
 ran at 35b9de6, S3 and S4 at 4ae3800, S5 and S6 at a757511 (their
 sign-off again at 6eb5c33, with the pending rows they closed removed) and S7
 at 1133b6b. S5 reused S3's routed channel, and S6 and S7 its views. S8 and
-S9 ran together at aed93d4 from an empty build in 214 minutes. From R2
+S9 ran together at aed93d4 from an empty build in 214 minutes, and S10 and
+S11 at 6451dbd from an empty build in 209 minutes. S12 is the E3 fix made on
+a copy of S10's channel in the working build at 23af0ff, with its own
+sign-off configuration. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).

@@ -2,13 +2,37 @@
 
 Each release is named by its commit. The repository carries no tags.
 
+## Since 1.1
+
+Release 1.2 is not cut yet. Its run from an empty build at commit 6451dbd
+(runs S10 and S11) passed flat timing and every project check, and the
+channel signed off, but the chip's sign-off failed its crossings check on
+the SCAN_IN paths, besides its two pending rows. The entry that answers it is
+at 50177d4. Record: runs/010-release-1.2.rst.
+
+- SCAN_IN's paths are false in func, since no register takes scan data while
+  SCAN_EN is 0 (equiv and rtl prove it). Chain links from flops inside the
+  die keep the 7.0 ns scan-data bound. Chip sign-off and flat timing now
+  agree on these paths, and flat timing passes in every mode and corner.
+- The flow's endpoint check accepts the channels' scan_in pins in func
+  (UNTIMED_FUNC_ENDPOINTS in flow/chip.mk), since only SCAN_IN reaches them.
+- signoff/chip.toml lists SCAN_IN into the chain heads as a crossing in func.
+- The erratum E3 fix is prepared as a metal-only ECO on the routed channel
+  (eco/): RTL and bench patches applied to a copy of the source, the spare
+  cell change with only its own nets routed again, a base-layer XOR, the
+  fixed channel's views and chip GDS, and sign-off configurations
+  signoff/channel_eco.toml and signoff/chip_eco.toml. `make signoff` runs
+  them after the release's own steps. No release run of it has been made.
+
 ## 1.1
 
-Release 1.1 closes the project-check misses of 1.0 and prepares the layout
-for metal-only fixes. The RTL is unchanged. `make signoff` ran from an empty
-build at commit aed93d4 (runs S8 and S9), and the release is the commit that
-records it. The run, its verdicts and its figures are in
-runs/009-release-1.1.rst and runs/signoff.csv.
+Release 1.1 is commit 6459bc6. It closes the project-check misses of 1.0 and
+prepares the layout for metal-only fixes. The RTL is unchanged. `make
+signoff` ran from an empty build at commit aed93d4 (runs S8 and S9). The
+flow did not change between that commit and 6459bc6, which adds the views
+that the run built, the corrected capture check and the records. The run,
+its verdicts and its figures are in runs/009-release-1.1.rst and
+runs/signoff.csv.
 
 In that run the channel's sign-off failed only on its committed views,
 which were still 1.0's, and the chip's only on its levels check, which
