@@ -200,6 +200,22 @@ as in a running chip; loaded at its reset value, the synchronizer asserts the
 reset as TEST_MODE falls and clears every ramp. The gate-level E3 test loads
 it released for that reason.
 
+The fixed chip's sign-off (``signoff/chip_eco.toml``) was tried on the same
+copy before the crossings entry and the pending rows for it existed. Beyond
+those two and ``record``, ``levels`` failed because the fixed channel's run
+had failed ``record``, and ``frozen`` declined to run::
+
+    error run: frozen.start is the final layout itself
+
+The fix leaves the chip's own database as 1.2 has it, and ``make chip-eco``
+takes it over byte for byte, so the no-change goals got no figures either.
+Both stand in ``signoff/pending`` as tool rows, with a byte comparison of the
+database and DEF and the chip's base-layer XOR in their place. Setup slack
+is +0.175 ns and hold +0.022 ns with the fixed channel's views. On the fixed
+netlists the gate-level E3 test passes in 3 of 3 seeds (0 of 4 channels
+differ from the model after a scan load), and the capture check compares
+7,635 of 7,635 flops against the patched RTL with no difference.
+
 4. Open items
 =============
 

@@ -101,6 +101,9 @@ step eco-xor         make channel-eco-xor
 step eco-views       make channel-eco-views
 step eco-chip        make chip-eco
 step eco-chip-xor    make chip-eco-xor
+# The chip's own database stays release 1.2's, which sign-off's frozen check
+# declines to compare with itself (signoff/pending)
+step eco-chip-same   bash -c 'cmp build/chip/6_final.odb build/chip-eco/6_final.odb && cmp build/chip/6_final.def build/chip-eco/6_final.def'
 step eco-release     make release-eco
 step signoff-channel-eco signoff run signoff/channel_eco.toml --record --out build/signoff/channel_eco-full -j "$jobs"
 step signoff-chip-eco    signoff run signoff/chip_eco.toml    --record --out build/signoff/chip_eco-full    -j "$jobs"

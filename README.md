@@ -169,6 +169,12 @@ Every sign-off miss stands in `signoff/pending` with its reason. Open at S11:
 - **Erratum E3 fix:** the metal-only ECO in `eco/` has been tried on the
   working build (S12, runs/010 section 3), not in a release run. Its setup
   slack is +0.037 ns at slow, on profile ramp bit 20.
+- **Frozen check of the unchanged chip (tool):** with the E3 fix, the chip's
+  own database stays release 1.2's byte for byte, and sign-off's frozen check
+  declines to compare a layout with itself, so the no-change goals of
+  `signoff/chip_eco.toml` get no figures. A byte comparison of the database
+  and DEF (scripts/signoff.sh, eco-chip-same) and the chip's base-layer XOR
+  stand in. Both rows stand in `signoff/pending`.
 - **Datapath left mid-word by a test mode:** if a scan load leaves a
   channel's datapath clock stopped with a word part-way through its four
   groups, the leftover groups issue when the next pass starts and reach the
