@@ -41,7 +41,9 @@ proc detach_sram_clocks {} {
 }
 
 # Registers whose D input an SRAM data output drives, directly or through
-# one buffer
+# one buffer, in name order. Object handles are sorted by their memory
+# address, which differs from one session to the next, so the list is sorted
+# by the instances' names to keep the stage repeatable.
 proc sram_output_registers { inst } {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -68,7 +70,11 @@ proc sram_output_registers { inst } {
       }
     }
   }
-  return [lsort -unique $registers]
+  set by_name [dict create]
+  foreach register $registers {
+    dict set by_name [$register getName] $register
+  }
+  return [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 proc net_driver { net } {
@@ -88,7 +94,8 @@ proc attach_sram_clocks {} {
     lassign $entry inst pin original
     set name [$inst getName]
 
-    # Leaf nets of the output registers, most used first
+    # Leaf nets of the output registers, most used first, and of those with
+    # the same count the first by name
     set count [dict create]
     foreach register [sram_output_registers $inst] {
       set net [[$register findITerm CLK] getNet]
@@ -99,6 +106,7 @@ proc attach_sram_clocks {} {
     if { [dict size $count] == 0 } {
       utl::error FLW 60 "$name has no output register on a clock net"
     }
+    set count [lsort -stride 2 -index 0 $count]
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
     set leaf_net [$block findNet $leaf]
     set leaf_driver [net_driver $leaf_net]
