@@ -129,3 +129,17 @@ test or run that covers it. Bench runs are named by their plusargs
        macros the 53% core is 1,932.96 um, above the 1,688.96 um packing
        minimum, so the gap keeps 120 um.
      - Floorplan run record and the floorplan check's utilization item.
+   * - E3
+     - The profile ramp register was not cleared at the start of a pass. A
+       scan load or a capture cycle could leave any value in it, and the
+       next pass, run without RST_N, corrected samples 0 to 255 by it
+       (integration notes, erratum E3, listed since release 1.0).
+     - medium
+     - Release 1.3: the pass start clears the ramp, by a metal-only change
+       on 44 spare cells of the channel (``eco/``). Release 1.2 parts keep
+       the RST_N workaround.
+     - ``test=e3`` (``eco/e3_test.sh``): a random ramp deposited in every
+       channel during a TEST_MODE interval, then a pass without RST_N; it
+       fails on release 1.2's RTL and passes on the patched copy.
+       ``eco/e3_scan.sh`` does the same with a real scan load on the gate
+       netlists of both releases.

@@ -314,6 +314,12 @@ Because d is the modular difference, a profile that wraps past half a turn
 between two points is interpolated the short way round. The reference
 correlator uses corr = 0.
 
+The correction depends only on the profile points and n0. The channel keeps
+the interpolated offset as a running ramp, which the start of every pass
+clears, so nothing that a test mode or an earlier pass left in it reaches the
+first group (release 1.3; release 1.2 parts need the RST_N pulse of erratum
+E3 in the integration notes).
+
 5.6 Replica and mixing
 ----------------------
 

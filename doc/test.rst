@@ -96,7 +96,8 @@ capture clears those flops at once. Every flop with a reset resets to 0.
 In the test modes the sclk domain is not reset between captures, so a
 functional capture run with TEST_MODE high may start up to three words off
 (integration notes, erratum E4). After a test, RST_N must be pulsed with
-TEST_MODE low before the first functional pass (erratum E3).
+TEST_MODE low before the first functional pass (erratum E6, and in release
+1.2 also E3).
 
 6. Scan chains
 ==============
@@ -174,8 +175,14 @@ fails if any flop cannot be compared, which is a flop without an RTL
 register of its own or a rising-edge flop directly ahead of a falling-edge
 one without a lockup latch, and ``tests/cases/scan_lockup_bad.tcl`` shows it
 failing on a chip whose latch is removed. Spare flops are listed apart and
-not compared. On the final netlists of S8 and S9 all 7,635 chained flops
-are compared in 4 seeds with no difference from the RTL.
+not compared. On the final netlists of S13 and S14 (release 1.2) and of S15
+and S16 (1.3, against the patched RTL) all 7,635 chained flops are compared
+in 4 seeds with no difference from the RTL.
+
+Release 1.3's E3 fix uses 44 spare logic cells in each channel and no spare
+flop, so every spare flop is still on no chain with its inputs tied, and the
+capture check's flop set is unchanged. ``build/handoff-eco/spare_cells.txt``
+(``runs/spare_cells_eco.txt``) lists the spares in use.
 
 7. IDCODE
 =========

@@ -6,6 +6,9 @@
 Run 010: release 1.2, runs S10 and S11
 ==========================================
 
+Release 1.2's verdicts come from the later run at 8341a75 (S13 and S14,
+runs/011-release-1.3.rst). This record keeps the first attempt.
+
 Release 1.2 is to close the flat-timing miss of 1.1 on SCAN_IN[0] and give
 every verdict from one empty-build run at one commit. The RTL is unchanged
 since the freeze. S10 is the channel's and S11 the chip's layout and

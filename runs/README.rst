@@ -312,6 +312,42 @@ folder.
      - 0 global
      - 0 (deck)
      - 168,130
+   * - S13
+     - channel
+     - sign-off, whole
+     - +0.106
+     - 0.000
+     - +0.094 fast
+     - 0 global
+     - 0 (deck)
+     - 168,130
+   * - S14
+     - chip
+     - sign-off, whole
+     - +0.340
+     - 0.000
+     - +0.022 capture
+     - 0 global
+     - 0 (deck)
+     - 416,218
+   * - S15
+     - channel
+     - E3 fix, sign-off
+     - +0.037
+     - 0.000
+     - +0.094 fast
+     - 0 global
+     - 0 (deck)
+     - 168,130
+   * - S16
+     - chip
+     - E3 fix, sign-off
+     - +0.340
+     - 0.000
+     - +0.022 capture
+     - 0 global
+     - 0 (deck)
+     - 416,218
 
 Records:
 
@@ -333,6 +369,8 @@ Records:
   spare cells, decap and release 1.1.
 * 010-release-1.2.rst: S10 and S11, scan data in func and the run for
   release 1.2, and S12, a trial of the E3 fix on S10's channel.
+* 011-release-1.3.rst: S13 to S16, the run for releases 1.2 and 1.3 with the
+  E3 fix, its spares, E3 runs and base-layer XOR.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -343,7 +381,9 @@ at 1133b6b. S5 reused S3's routed channel, and S6 and S7 its views. S8 and
 S9 ran together at aed93d4 from an empty build in 214 minutes, and S10 and
 S11 at 6451dbd from an empty build in 209 minutes. S12 is the E3 fix made on
 a copy of S10's channel in the working build at 23af0ff, with its own
-sign-off configuration. From R2
+sign-off configuration. S13 to S16 ran together at 8341a75 from an empty
+build in 228 minutes: S13 and S14 are release 1.2's channel and chip, S15
+the E3 fix on S13's channel and S16 the chip with it. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -352,6 +392,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S9) and channel_final.png (S8)
+report. The layout pictures chip_final.png (S14) and channel_final.png (S8, equal to S13's layout)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

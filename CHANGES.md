@@ -2,13 +2,48 @@
 
 Each release is named by its commit. The repository carries no tags.
 
-## Since 1.1
+## Since 1.3
 
-Release 1.2 is not cut yet. Its run from an empty build at commit 6451dbd
-(runs S10 and S11) passed flat timing and every project check, and the
-channel signed off, but the chip's sign-off failed its crossings check on
-the SCAN_IN paths, besides its two pending rows. The entry that answers it is
-at 50177d4. Record: runs/010-release-1.2.rst.
+- The chip's clock tree stage orders each SRAM's output registers, and the
+  leaf nets that tie, by name instead of by object address (c8391cd), so
+  that the stage writes the same database in every session. The chip's
+  layout of a run at this commit differs from 1.2's and has not been signed
+  off yet.
+
+## 1.3
+
+Release 1.3 is commit 8341a75, the same commit as 1.2: its `make signoff`
+builds 1.2 and then the fix below on 1.2's routed channel (runs S15 and S16,
+record runs/011-release-1.3.rst). The fixed channel gives SIGNOFF PASS. The
+fixed chip gives SIGNOFF OPEN on 1.2's two rows and on the frozen and goals
+tool rows, since sign-off declines to compare the unchanged chip database
+with itself. Its hand-off views are in build/release-eco (`make
+release-eco`) and views/channel-eco.
+
+- Erratum E3 is fixed: the start of every pass clears each channel's profile
+  ramp register, so a value left by a scan load, a capture cycle or an
+  earlier pass no longer corrects the first 256 samples. Parts of release
+  1.2 keep the RST_N workaround.
+- The fix is metal-only: 44 spare cells of five groups in each channel, no
+  spare flop and no tie-high cell, with only the 87 changed nets routed
+  again. No cell is added, removed, moved or resized, and every layer below
+  Metal1 of the channel and the chip equals 1.2's.
+- rtl/, model/ and tb/ stay as 1.2 has them. The RTL and bench changes are
+  patches in eco/, applied to a copy of the source. The bench run `test=e3`
+  fails on 1.2's RTL and passes on the patched copy, and eco/e3_scan.sh does
+  the same after a scan load on the gate netlists.
+- The fixed channel's setup slack is +0.037 ns at slow (1.2: +0.106 ns).
+
+## 1.2
+
+Release 1.2 is commit 8341a75. Its `make signoff` from an empty build (runs
+S13 and S14, record runs/011-release-1.3.rst) gives SIGNOFF PASS for the
+channel and SIGNOFF OPEN for the chip on the TDO pad load and the
+routing-layer tool row, and every project check passes, flat timing
+included. A first run at 6451dbd (S10 and S11, runs/010-release-1.2.rst)
+failed the chip's crossings check. The RTL is unchanged. The chip's database
+of this commit does not rebuild byte for byte from the clock tree stage on
+(see Since 1.3).
 
 - SCAN_IN's paths are false in func, since no register takes scan data while
   SCAN_EN is 0 (equiv and rtl prove it). Chain links from flops inside the
@@ -17,12 +52,7 @@ at 50177d4. Record: runs/010-release-1.2.rst.
 - The flow's endpoint check accepts the channels' scan_in pins in func
   (UNTIMED_FUNC_ENDPOINTS in flow/chip.mk), since only SCAN_IN reaches them.
 - signoff/chip.toml lists SCAN_IN into the chain heads as a crossing in func.
-- The erratum E3 fix is prepared as a metal-only ECO on the routed channel
-  (eco/): RTL and bench patches applied to a copy of the source, the spare
-  cell change with only its own nets routed again, a base-layer XOR, the
-  fixed channel's views and chip GDS, and sign-off configurations
-  signoff/channel_eco.toml and signoff/chip_eco.toml. `make signoff` runs
-  them after the release's own steps. No release run of it has been made.
+- `make signoff` also builds and signs off the E3 fix (release 1.3).
 
 ## 1.1
 

@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S11)](runs/chip_final.png)
+![Routed chip (run S14)](runs/chip_final.png)
 
-The picture shows the routed chip of run S11 with its seal ring (fill left
+The picture shows the routed chip of run S14 with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -19,19 +19,24 @@ the north strip and the empty north-east keep-out.
 ## Status
 
 Releases are named by their commit, since the repository carries no tags.
-Release 1.0 is commit 95e0ecf and release 1.1 is commit 6459bc6. Release 1.2
-is not cut. Its `make signoff` from an empty build in a fresh clone at
-commit 6451dbd (runs S10 and S11, 209 minutes, record
-runs/010-release-1.2.rst) gave these verdicts:
+Release 1.0 is commit 95e0ecf and release 1.1 is commit 6459bc6. Releases
+1.2 and 1.3 are both commit 8341a75: its `make signoff`, from an empty build
+in a fresh clone (runs S13 to S16, 228 minutes, record
+runs/011-release-1.3.rst), builds release 1.2 and the metal-only fix of
+erratum E3 on it (1.3), and gave these verdicts:
 
-| level | verdict | open |
-|---|---|---|
-| channel | **SIGNOFF PASS** (S10) | none |
-| chip | SIGNOFF FAIL (S11), not signed off | crossings on SCAN_IN (answered at 50177d4, not yet run from empty); TDO pad load, routing layer (tool) |
+| release | level | verdict | open |
+|---|---|---|---|
+| 1.2 | channel | **SIGNOFF PASS** (S13) | none |
+| 1.2 | chip | SIGNOFF OPEN (S14), not signed off | TDO pad load; routing layer (tool) |
+| 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
+| 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool: sign-off declines to compare the unchanged chip database with itself) |
 
-Every project check of that run passes, flat timing included. The chip is
-not signed off. Its two pending rows stand in `signoff/pending` with their
-reasons, and the crossings entry needs the next run from empty.
+Every project check of that run passes, on both releases' layouts, with
+flat timing in every mode and corner. The chip's database of that commit
+does not rebuild byte for byte: the clock tree stage picked SRAM clock
+leaves in memory-address order. Commit c8391cd fixes it, and its run from
+empty is still to be made (open items).
 
 ## RTL freeze
 
@@ -47,35 +52,36 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S10 is the channel's and S11 the chip's whole `signoff run`
-in the `make signoff` at 6451dbd, and the project checks ran on their
-layouts in the same run.
+runs/README.rst. S13 is the channel's and S14 the chip's whole `signoff run`
+in the `make signoff` at 8341a75, S15 and S16 the same with the E3 fix, and
+the project checks ran on their layouts in the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S11 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S11 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms excluded) | S10, S11 |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | S10, S11 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.106 ns setup (slow), +0.094 ns hold (fast) | S10 |
-| chip setup, every mode, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | func +0.175 ns, shift and capture +0.575 ns | S11 |
-| chip hold, every mode and corner | slack >= 0 | +0.021 ns (fast, capture), +0.034 ns in func | S11 |
-| flat timing through the channel netlists | slack >= 0 | met in every mode and corner; func at slow +0.175 ns setup, shift and capture at fast +0.019 ns hold | scripts/flat_timing.sh on S11 |
-| power, sign-off workload at 140 MHz | reported | chip 45.64 mW with four channels of 3.81 mW each | S11, S10 |
-| static IR drop | 2% chip, 1% channel, 3% together | chip 0.48%, channel 0.056%; at most 0.27% together at the channel pins | S11, S10, scripts/check_power.py |
-| supply rings and pad connections | within the technology LEF's DC limits | core ring 0.014, pad connections 0.075, worst of every supply segment 0.370 of the limit | scripts/check_power.py on S11 |
-| 4-cycle read latency in sign-off timing | every stage single-cycle with slack >= 0 | every stage of every bank met | scripts/check_latency.tcl on S11 |
-| SRAM clock pins on their output registers' branch | one branch | all ten SRAMs on their branch, within 0.045 ns of those registers at slow | scripts/clock_report.tcl on S11 |
-| scan | four chains, 25 MHz | four chains of 1,908 to 1,909 flops, each starting at its channel block, with a lockup latch ahead of the TAP's falling-edge flops; shift checked, and capture compares all 7,635 flops | scripts/scan_shift.sh and scripts/scan_capture.sh on S11 |
-| spare cells | not specified | 8 groups (152 cells) in each channel, 80 groups (1,520 cells) at the chip, every row site within 141 um of a group | scripts/spare_list.py on S10, S11 |
-| decap | not specified | 0.132 nF in each channel, 2.856 nF at the chip, 3.385 nF in all at typ | scripts/decap_report.py on S10, S11 |
-| starting utilization | 53% | 52.9% | floorplan check on S11 |
-| north-east keep-out | empty | empty of cells and wires, hard blockage on every layer | floorplan check on S11 |
-| DRC and LVS | clean, no waiver | clean at both levels | S10, S11 |
-| electrical (slew, load, fanout) | within Liberty and SDC limits | channel met; chip met but for TDO's pad pin, 10.25 pF against its tables' 10 pF | S10, S11 |
-| clock slew | at most 150 ps at typ | clocks check met; sign-off's clock slew figure 89.0 ps at the chip, 41.3 ps in the channel | S11, S10 |
-| GDS with pad ring, seal ring and fill | delivered | both levels, in build/release with MANIFEST.txt | S11 |
-| size | about 31,000 cells | 47,065 synthesized at both levels (13,849 at the chip, 8,304 a channel); 23,423 placed logic cells at the chip | S10, S11 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles, with and without the E3 fix | bench `test=workload`, S14, S16 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S14, S16 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms excluded) | S13, S14 |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | S13, S14 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.106 ns setup (slow), +0.094 ns hold (fast); with the E3 fix +0.037 ns and +0.094 ns | S13, S15 |
+| chip setup, every mode, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | func +0.340 ns, shift and capture +0.631 ns | S14 |
+| chip hold, every mode and corner | slack >= 0 | +0.022 ns (fast, capture), +0.031 ns in func | S14 |
+| flat timing through the channel netlists | slack >= 0 | met in every mode and corner; func at slow +0.307 ns setup (+0.037 ns with the E3 fix), shift and capture at fast +0.021 ns hold | scripts/flat_timing.sh on S14, S16 |
+| power, sign-off workload at 140 MHz | reported | chip 45.57 mW with four channels of 3.81 mW each | S14, S13 |
+| static IR drop | 2% chip, 1% channel, 3% together | chip 0.47%, channel 0.056%; at most 0.27% together at the channel pins | S14, S13, scripts/check_power.py |
+| supply rings and pad connections | within the technology LEF's DC limits | worst of every supply segment 0.367 of the limit | scripts/check_power.py on S14 |
+| 4-cycle read latency in sign-off timing | every stage single-cycle with slack >= 0 | every stage of every bank met | scripts/check_latency.tcl on S14, S16 |
+| SRAM clock pins on their output registers' branch | one branch | all ten SRAMs on their branch at slow and fast | scripts/clock_report.tcl on S14, S16 |
+| scan | four chains, 25 MHz | four chains of 1,908 to 1,909 flops, each starting at its channel block, with a lockup latch ahead of the TAP's falling-edge flops; shift checked, and capture compares all 7,635 flops | scripts/scan_shift.sh and scripts/scan_capture.sh on S14, S16 |
+| spare cells | not specified | 8 groups (152 cells) in each channel, 80 groups (1,520 cells) at the chip, every row site within 141 um of a group; the E3 fix uses 44 in each channel | scripts/spare_list.py on S13, S14, S15 |
+| decap | not specified | 0.132 nF in each channel, 2.866 nF at the chip | scripts/decap_report.py on S13, S14 |
+| starting utilization | 53% | 52.9% | floorplan check on S14 |
+| north-east keep-out | empty | empty of cells and wires, hard blockage on every layer | floorplan check on S14 |
+| DRC and LVS | clean, no waiver | clean at both levels, with and without the E3 fix | S13 to S16 |
+| electrical (slew, load, fanout) | within Liberty and SDC limits | channel met; chip met but for TDO's pad pin, 10.25 pF against its tables' 10 pF | S13, S14 |
+| clock slew | at most 150 ps at typ | clocks check met; sign-off's clock slew figure 98.9 ps at the chip, 41.3 ps in the channel | S14, S13 |
+| GDS with pad ring, seal ring and fill | delivered | both levels, in build/release (1.2) and build/release-eco (1.3) with MANIFEST.txt | S14, S16 |
+| E3 fix, metal-only | base layers as 1.2 | XOR of every layer below Metal1 empty, channel (6 layers) and chip (14 layers); no cell added, removed, moved or resized | S15, make chip-eco-xor |
+| size | about 31,000 cells | 47,065 synthesized at both levels (13,849 at the chip, 8,304 a channel) | S13, S14 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -86,7 +92,9 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS counts as
   signed off. Its configurations are `signoff/chip.toml` and
-  `signoff/channel.toml`, which include the specification's locked limits.
+  `signoff/channel.toml`, and `signoff/chip_eco.toml` and
+  `signoff/channel_eco.toml` for the E3 fix, which include the
+  specification's locked limits.
   Misses stand in `signoff/pending`.
 - Yosys (with read_slang), OpenROAD with OpenSTA (`sta`), Verilator, Icarus
   Verilog, KLayout with its Python module (`$PYTHON_EXE`), ngspice, GNU make
@@ -146,42 +154,52 @@ map and the worst sign-off paths of each level.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/decap_cells.txt | decap cell capacitance at three corners, generated by scripts/decap_cap.py |
 | runs/README.rst | table of runs and their records |
-| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of S10 and S11, generated |
+| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of S13 and S14, and with the E3 fix (`*_eco.txt`) of S15 and S16, generated |
 | runs/clock_bank0.txt | bank 0's clock tree of S9 (release 1.1), generated |
 | CHANGES.md | release notes |
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason. Open at S11:
+Every sign-off miss stands in `signoff/pending` with its reason. Open at S13
+to S16:
 
-- **Crossings, SCAN_IN (chip):** S11's crossings check failed on SCAN_IN
-  into the chain heads, which are asynchronous in func once their paths are
-  false. The entry in `signoff/chip.toml` (50177d4) passes on S11's layout,
-  but release 1.2 needs its run from an empty build at one commit again.
+- **Chip database repeatability:** two empty-build runs at one RTL and flow
+  (S11 at 6451dbd, S14 at 8341a75) gave chip databases that are equal up to
+  placement and differ from the clock tree stage on, because the stage
+  ordered each SRAM's output registers by object address and so broke ties
+  between leaf nets differently. Commit c8391cd orders them by name; two
+  clock tree stages from S14's placement at that commit wrote equal
+  databases. Releases 1.2 and 1.3 keep S14's chip layout. A run from empty at
+  c8391cd or later, with its own sign-off, is still to be made.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
   Erratum E5 of the integration notes budgets the board at 9.75 pF.
 - **Routing layers (tool):** the chip's ports sit on the bond pads'
   TopMetal2, where the package bonds and LVS labels the pins. Tried again
-  with signoff 1.6d on S4, S6, S7, S9 and S11. The floorplan check's
-  chip_layers item (0 signal nets on TopMetal2) stands in.
-- **Erratum E3 fix:** the metal-only ECO in `eco/` has been tried on the
-  working build (S12, runs/010 section 3), not in a release run. Its setup
-  slack is +0.037 ns at slow, on profile ramp bit 20.
+  with signoff 1.6d on S4, S6, S7, S9, S11, S14 and S16. The floorplan
+  check's chip_layers item (0 signal nets on TopMetal2) stands in.
 - **Frozen check of the unchanged chip (tool):** with the E3 fix, the chip's
   own database stays release 1.2's byte for byte, and sign-off's frozen check
-  declines to compare a layout with itself, so the no-change goals of
-  `signoff/chip_eco.toml` get no figures. A byte comparison of the database
-  and DEF (scripts/signoff.sh, eco-chip-same) and the chip's base-layer XOR
-  stand in. Both rows stand in `signoff/pending`.
+  declines to compare a layout with itself; with start given as 1.2's DEF it
+  does not read the kit's I/O LEFs and stops. The no-change goals of
+  `signoff/chip_eco.toml` get no figures either. A byte comparison of the
+  database and DEF (scripts/signoff.sh, eco-chip-same) and the chip's
+  base-layer XOR stand in. Both rows stand in `signoff/pending`.
+- **E3 fix margin:** the fixed channel's setup slack is +0.037 ns at slow, on
+  profile ramp bit 20, against +0.106 ns in 1.2.
+- **E3 test at RTL:** `test=e3` deposits the ramp by hierarchical reference,
+  which sign-off's bench does not allow, so it runs as an own test
+  (`eco/e3_test.sh`) and as the `[[fault]]` of `signoff/channel_eco.toml`,
+  not as a bench goal.
 - **Datapath left mid-word by a test mode:** if a scan load leaves a
   channel's datapath clock stopped with a word part-way through its four
   groups, the leftover groups issue when the next pass starts and reach the
   accumulators after they are cleared, so that pass's results are wrong with
   or without the E3 fix. An RST_N pulse after test mode, which the
-  integration notes already ask for, clears it. It was found by reasoning and
-  shown in a channel-level simulation, and it has no test in the project yet.
+  integration notes already ask for, clears it (erratum E6). It was found by
+  reasoning and shown in a channel-level simulation, and it has no test in
+  the project yet.
 - **Simulation reset:** from random start values the clk-domain reset
   synchronizer may start asserted, and then the gated channel datapath sees
   no reset edge in simulation. The chip bench holds TEST_MODE high across
