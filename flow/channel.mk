@@ -80,6 +80,8 @@ export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_
 # The kit has no clock buffers of its own, so the tree uses the plain ones.
 export CTS_BUFFERS         := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER     := sg13g2_buf_16
+# Leaves drive eight sinks or fewer, so sg13g2_buf_4 is enough (chip.mk)
+export CTS_SINK_BUFFER     := sg13g2_buf_4
 export CTS_CLUSTER_SIZE    := 8
 export CTS_BUFFER_DISTANCE := 100
 export CTS_LEAF_REACH      := 100

@@ -130,6 +130,12 @@ export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_
 # ----------------------------------------------------------------------------
 export CTS_BUFFERS         := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER     := sg13g2_buf_16
+# Leaves drive eight sinks or fewer within 50 um, where sg13g2_buf_4 is
+# enough. The tree builder otherwise takes its largest buffer for every
+# leaf. On release 1.3's placement, buf_4 leaves took the chip's clock
+# buffers from 14.58 to 11.45 mW at typ, and hold still closed after
+# repair (+0.063 ns). buf_2 leaves gave 10.11 mW but left hold at -0.161 ns.
+export CTS_SINK_BUFFER     := sg13g2_buf_4
 export CTS_CLUSTER_SIZE    := 8
 export CTS_BUFFER_DISTANCE := 100
 export CTS_LEAF_REACH      := 100

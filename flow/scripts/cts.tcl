@@ -75,6 +75,7 @@ clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -dont_use_dummy_load \
   -repair_clock_nets
