@@ -64,6 +64,115 @@ In both test modes a clock mux at the root of the sclk and tck domains selects
 clk, so every flip-flop is on clk and on a scan chain. The TAP's falling-edge
 flip-flops then run on the falling edge of clk.
 
+2.1 Clock gating
+----------------
+
+Release 1.3 drew 45.57 mW on the sign-off workload (test=workload) at 140 MHz
+and the typical corner. Of that, the chip's own clock network took 15.05 mW
+and its 3,075 clk flip-flops 14.97 mW, about 4.9 uW each from the clock pin
+alone, while no register group of the chip's own area loaded a new value in
+more than 5.2% of the workload's cycles (runs/power_breakdown_1.3.txt and
+runs/load_share_1.3.txt, from run S14). From release 1.4 every register
+group of eight flip-flops or more that loads under an enable runs on a clock
+gate of its own, opened by exactly the condition under which it loads.
+
+Each gate is an obb_clock_gate, which wraps sg13g2_slgcp_1. The cell latches
+GATE | SCE while CLK is low and passes the next rising edge only if the latch
+holds 1. SCE is SCAN_EN, so every gate is open in shift. The gate of each
+channel's datapath clock works the same way. The table gives the gates of
+the chip's own area with the share of workload cycles in which each opens,
+measured by tests/load_share/run.sh on the release 1.4 RTL. The saving is
+what the gated flops and their share of the clock tree drew in release 1.3
+(4.87 uW a flop and 3.71 uW a sink with sg13g2_buf_4 leaves), less the share
+in which the gate is open.
+
+================================== ============================= ===== ====== ======
+gate                               enable                        flops open   saving
+================================== ============================= ===== ====== ======
+u_xbar.u_bank0..7.u_gate_read_data a read of the bank             8x64 0.29%   4.38
+u_xbar.u_gate_requests             any port request, or a bank    120  3.33%   1.00
+                                   still enabled
+u_xbar.u_gate_capture_data         capture request                 64  0.38%   0.55
+u_xbar.u_gate_host_data            host request                    64  0.002%  0.55
+u_xbar.u_gate_replay_data          replay hit or replay valid      64  2.28%   0.54
+u_xbar.u_gate_estimate_data        estimator hit or valid          64  2.28%   0.54
+u_xbar.u_gate_host_read_data       host hit or host valid          64  0.004%  0.55
+u_capture.u_gate_capture_port      capture start or word_ready     88  0.38%   0.75
+u_hostif ... u_gate_request        host request start              81  0.028%  0.69
+u_hostif ... u_gate_read_result    host read done                  64  0.018%  0.55
+u_estimator.u_gate_host_request    est_host_req                    42  0.004%  0.36
+u_estimator.u_gate_config          host write to the estimator    153  0.001%  1.31
+u_estimator.u_gate_pass            est_start                       35  0.001%  0.30
+u_estimator.u_gate_input           est_rvalid                      75  1.14%   0.64
+u_estimator.u_gate_epoch_sums      valid_3                         22  4.56%   0.18
+u_estimator.u_gate_epoch_read      host epoch read                 48  0.002%  0.41
+u_estimator.u_gate_phase           CORDIC done, profile write or   97  0.14%   0.83
+                                   unwrap step
+u_estimator.u_gate_host_epoch      host epoch request               8  0.002%  0.07
+u_estimator.u_gate_host_read       host read                       49  0.004%  0.42
+u_estimator.u_cordic.u_gate_       start, busy or done            109  2.07%   0.92
+rotation
+u_profile.u_gate_read_data         broadcast or host read          16  1.14%   0.14
+u_profile.u_gate_points            broadcast data                  32  1.14%   0.27
+u_profile.u_gate_host_read         host data                       16  0.002%  0.14
+u_seq.u_gate_probe_addr            host write to PROBE_ADDR        11  0       0.09
+u_seq.u_gate_pass_cycle            pass start or pass active       15  5.21%   0.12
+u_seq.u_gate_pass_record           pass end                        30  0.001%  0.26
+u_seq.u_gate_estimate              pass or probe start, estimate   23  1.14%   0.20
+                                   request
+u_seq.u_gate_replay                pass start or replay request    22  1.14%   0.19
+u_seq.u_gate_probe                 probe active                    16  0       0.14
+u_seq.u_gate_host_read             sequencer host request          31  0.002%  0.27
+================================== ============================= ===== ====== ======
+
+Savings are in mW. The 37 gates hold 2,035 of the 3,075 clk flip-flops, and
+the estimate of their saving is 17.3 mW. Left free are the code and carrier
+generators of the estimator (371 flip-flops, which are source files of the
+channel too and take no scan enable there), the pipeline registers that load
+every cycle, groups of fewer than eight flip-flops, every synchronizer, and the
+sclk and tck domains (452 flip-flops at 32.7 MHz and 10 MHz).
+
+A gate is placed by global placement among its registers, since its output
+net has all of them as loads, and the flow moves no gate by hand. The rules
+below hold for every gate.
+
+* Enable timing. Each enable is a register output or a few gates after one,
+  and must settle before the rising edge at the gate's CLK pin, which comes
+  one subtree earlier than at its registers. Sign-off times this as a clock
+  gating check in every mode.
+* Clock tree. The tree builder treats each gate as a sink of the clk tree
+  and builds a subtree below it, and counts that subtree's insertion delay
+  when it balances the clk tree. A gated register is clocked later than a
+  free one by the gate's delay and its subtree. Hold repair at the fast
+  corner covers the paths from free into gated registers.
+* Scan. SCAN_EN opens every gate in shift, so the chains shift as before,
+  and hold in shift is repaired in a flow step of its own. In capture
+  SCAN_EN is 0, so a gated flip-flop captures only where its enable is true
+  in the capture cycle. The capture check compares every scan flip-flop of
+  the netlist, gated ones included, with the RTL clocked from the same state.
+* Reset. Every register keeps its asynchronous reset, which acts with its
+  gate closed.
+* Crossings. The clk half's read result (rdata_q) crosses to tck as before,
+  qualified by the handshake. It now loads only when a read completes, which
+  leaves it stable for longer.
+* Read pipeline. The bank output registers load only at edge 2 of a read
+  (section 7), from a gate opened by the registered read flag. In every
+  other cycle the hit flags mask them, so the 4-cycle latency and every
+  port's data are unchanged. The SRAM's own clock must run in cycles when
+  that gate is closed, so the flow hangs each SRAM on the net that feeds the
+  gate of its output registers (scripts/clock_report.tcl checks it).
+
+2.2 Clock tree
+--------------
+
+The tree builder clusters leaves of at most eight sinks within 50 um. In
+release 1.3 every leaf was sg13g2_buf_8, the largest buffer offered. From
+release 1.4 the leaves are sg13g2_buf_4. On release 1.3's placement this took
+the chip's clock buffers from 14.58 to 11.45 mW and a channel's from 1.42 to
+1.11 mW, while hold still closed after repair. sg13g2_buf_2 leaves gave
+10.11 mW at the chip but left hold at -0.161 ns after repair, so they are
+not used.
+
 3. Resets
 =========
 

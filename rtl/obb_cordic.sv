@@ -5,6 +5,7 @@
 module obb_cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
@@ -28,6 +29,7 @@ module obb_cordic (
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
   logic [15:0]             z;
+  logic                    rotation_clk;
 
   // Input scaling and pre-rotation
   logic signed [WIDTH-1:0] x_scaled;
@@ -68,7 +70,16 @@ module obb_cordic (
   // barrel shift and an 18-bit add in series do not fit one slow-corner
   // cycle. Step 0 shifts by nothing, so its operands load with x and y.
   // The step angle is looked up in the shift cycle for the same reason.
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  // Rotation state, 109 flops, loads in 2.0% of workload cycles
+  obb_clock_gate u_gate_rotation (
+    .clk     (clk),
+    .enable  (start || busy || done),
+    .scan_en (scan_en),
+    .gclk    (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       add_cycle <= 1'b0;

@@ -142,6 +142,7 @@ module obb_core (
   obb_capture u_capture (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sclk           (sclk_root),
     .test_mode      (test_mode),
     .rst_pad_n      (rst_pad_n),
@@ -159,6 +160,7 @@ module obb_core (
   obb_xbar u_xbar (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cap_req     (cap_req),
     .cap_addr    (cap_addr),
     .cap_wdata   (cap_wdata),
@@ -183,6 +185,7 @@ module obb_core (
   obb_estimator u_estimator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .est_start      (pass_start),
     .pass_parity    (pass_parity),
     .est_rvalid     (est_rvalid),
@@ -204,6 +207,7 @@ module obb_core (
   obb_profile u_profile (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .prof_we         (prof_we),
     .prof_waddr      (prof_waddr),
     .prof_wdata      (prof_wdata),
@@ -221,6 +225,7 @@ module obb_core (
   obb_seq u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .seq_host_req   (seq_host_req),
     .seq_host_we    (seq_host_we),
     .seq_host_addr  (seq_host_addr),
@@ -286,6 +291,7 @@ module obb_core (
     .pass_active_tck    (pass_active_tck),
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .busy               (busy),
     .irq                (irq),
     .capture_active     (capture_active),

@@ -5,6 +5,7 @@
 module obb_estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        est_start,
   input  logic        pass_parity,
 
@@ -32,15 +33,29 @@ module obb_estimator (
   logic        host_we_q;
   logic [8:0]  host_addr_q;
   logic [31:0] host_wdata_q;
+  logic        host_request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      host_req_q <= 1'b0;
+    else
+      host_req_q <= est_host_req;
+  end
+
+  // Host request, 42 flops, loads in 0.004% of workload cycles
+  obb_clock_gate u_gate_host_request (
+    .clk     (clk),
+    .enable  (est_host_req),
+    .scan_en (scan_en),
+    .gclk    (host_request_clk)
+  );
+
+  always_ff @(posedge host_request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_req_q   <= 1'b0;
       host_we_q    <= 1'b0;
       host_addr_q  <= '0;
       host_wdata_q <= '0;
     end else begin
-      host_req_q <= est_host_req;
       if (est_host_req) begin
         host_we_q    <= est_host_we;
         host_addr_q  <= est_host_addr;
@@ -144,11 +159,29 @@ module obb_estimator (
   logic [47:0] epoch_dout;
   logic [47:0] epoch_dout_q;
 
+  // Gated clocks
+  logic        config_clk;
+  logic        pass_clk;
+  logic        input_clk;
+  logic        epoch_sum_clk;
+  logic        epoch_read_clk;
+  logic        phase_clk;
+  logic        host_epoch_clk;
+  logic        host_read_clk;
+
   // ==========================================================================
   // Reference configuration registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reference configuration, 153 flops, loads no new value in the workload
+  obb_clock_gate u_gate_config (
+    .clk     (clk),
+    .enable  (host_req_q && host_we_q && host_addr_q[8]),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       prn        <= '0;
       code_phase <= '0;
@@ -181,18 +214,32 @@ module obb_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active          <= 1'b0;
+    end else if (est_start) begin
+      active          <= 1'b1;
+    end else if (word_accepted && (in_index_q == LAST_WORD)) begin
+      active          <= 1'b0;
+    end
+  end
+
+  // Pass boundaries, 35 flops, loads no new value in the workload
+  obb_clock_gate u_gate_pass (
+    .clk     (clk),
+    .enable  (est_start),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       boundary_offset <= '0;
       first_group     <= '0;
       second_group    <= '0;
       pass_data_bits  <= '0;
     end else if (est_start) begin
-      active          <= 1'b1;
       boundary_offset <= boundary[2:0];
       first_group     <= boundary[16:3];
       second_group    <= {1'b0, boundary[16:3]} + BIT_GROUPS;
       pass_data_bits  <= data_bits;
-    end else if (word_accepted && (in_index_q == LAST_WORD)) begin
-      active          <= 1'b0;
     end
   end
 
@@ -201,12 +248,25 @@ module obb_estimator (
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_valid_q <= 1'b0;
+    else
+      in_valid_q <= est_rvalid;
+  end
+
+  // Input word and index, 75 flops, loads in 1.1% of workload cycles
+  obb_clock_gate u_gate_input (
+    .clk     (clk),
+    .enable  (est_rvalid),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_index_q <= '0;
       in_word_q  <= '0;
     end else begin
-      in_valid_q <= est_rvalid;
       if (est_rvalid) begin
         in_index_q <= est_index;
         in_word_q  <= est_rdata;
@@ -370,12 +430,25 @@ module obb_estimator (
   // The sums of an epoch stand for one cycle after its last group, while
   // epoch_done is high, before the next epoch's first group replaces them.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      epoch_done <= 1'b0;
+    else
+      epoch_done <= valid_3 && last_3;
+  end
+
+  // Epoch sums, 22 flops, loads in 4.2% of workload cycles
+  obb_clock_gate u_gate_epoch_sums (
+    .clk     (clk),
+    .enable  (valid_3),
+    .scan_en (scan_en),
+    .gclk    (epoch_sum_clk)
+  );
+
+  always_ff @(posedge epoch_sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_i    <= '0;
       epoch_q    <= '0;
-      epoch_done <= 1'b0;
     end else begin
-      epoch_done <= valid_3 && last_3;
       if (valid_3 && first_3) begin
         epoch_i <= {{6{group_sum_i_3[4]}}, group_sum_i_3};
         epoch_q <= {{6{group_sum_q_3[4]}}, group_sum_q_3};
@@ -409,7 +482,18 @@ module obb_estimator (
     .dout (epoch_dout)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The read data register is clocked only in the cycle a host read's data
+  // arrives, and it is read only in the cycle after.
+
+  // Epoch read data, 48 flops, loads in 0.002% of workload cycles
+  obb_clock_gate u_gate_epoch_read (
+    .clk     (clk),
+    .enable  (host_epoch_read_q),
+    .scan_en (scan_en),
+    .gclk    (epoch_read_clk)
+  );
+
+  always_ff @(posedge epoch_read_clk or negedge rst_n) begin
     if (!rst_n)
       epoch_dout_q <= '0;
     else
@@ -421,17 +505,25 @@ module obb_estimator (
   // ==========================================================================
 
   obb_cordic u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (epoch_done),
-    .in_i  (prompt_i),
-    .in_q  (prompt_q),
-    .done  (cordic_done),
-    .angle (angle)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (epoch_done),
+    .in_i    (prompt_i),
+    .in_q    (prompt_q),
+    .done    (cordic_done),
+    .angle   (angle)
   );
 
-  // Profile point and unwrap
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Profile point and unwrap, 97 flops, loads in 0.14% of workload cycles
+  obb_clock_gate u_gate_phase (
+    .clk     (clk),
+    .enable  (cordic_done || prof_we || unwrap_add),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_we        <= 1'b0;
       prof_waddr     <= '0;
@@ -470,13 +562,11 @@ module obb_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_epoch_pending <= 1'b0;
-      host_epoch_addr    <= '0;
       host_epoch_read_q  <= 1'b0;
       host_epoch_data_q  <= 1'b0;
     end else begin
       if (host_req_q && !host_addr_q[8]) begin
         host_epoch_pending <= 1'b1;
-        host_epoch_addr    <= host_addr_q[7:0];
       end else if (host_epoch_go) begin
         host_epoch_pending <= 1'b0;
       end
@@ -485,13 +575,42 @@ module obb_estimator (
     end
   end
 
+  // Host epoch address, 8 flops, loads in 0.002% of workload cycles
+  obb_clock_gate u_gate_host_epoch (
+    .clk     (clk),
+    .enable  (host_req_q && !host_addr_q[8]),
+    .scan_en (scan_en),
+    .gclk    (host_epoch_clk)
+  );
+
+  always_ff @(posedge host_epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_epoch_addr <= '0;
+    end else if (host_req_q && !host_addr_q[8]) begin
+      host_epoch_addr <= host_addr_q[7:0];
+    end
+  end
+
   // Register reads answer in the cycle after the request
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      est_host_ack <= 1'b0;
+    else
+      est_host_ack <= (host_req_q && host_addr_q[8]) || host_epoch_data_q;
+  end
+
+  // Host read data, 49 flops, loads in 0.003% of workload cycles
+  obb_clock_gate u_gate_host_read (
+    .clk     (clk),
+    .enable  (host_epoch_data_q || (host_req_q && host_addr_q[8])),
+    .scan_en (scan_en),
+    .gclk    (host_read_clk)
+  );
+
+  always_ff @(posedge host_read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_host_ack   <= 1'b0;
       est_host_rdata <= '0;
     end else begin
-      est_host_ack <= (host_req_q && host_addr_q[8]) || host_epoch_data_q;
       if (host_epoch_data_q) begin
         est_host_rdata <= {16'd0, epoch_dout_q};
       end else if (host_req_q && host_addr_q[8]) begin

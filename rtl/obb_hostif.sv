@@ -22,6 +22,7 @@ module obb_hostif (
   // clk side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        busy,
   input  logic        irq,
   input  logic        capture_active,
@@ -99,6 +100,7 @@ module obb_hostif (
   obb_hostif_clk u_clk_half (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .trst_pad_n      (trst_n),
     .req_level       (req_level),
     .host_write_q    (host_write_q),

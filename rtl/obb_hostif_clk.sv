@@ -5,6 +5,7 @@
 module obb_hostif_clk (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        trst_pad_n,
 
   input  logic        req_level,
@@ -69,6 +70,8 @@ module obb_hostif_clk (
   logic          write_q;
   logic [15:0]   address_q;
   logic [63:0]   wdata_q;
+  logic          request_clk;
+  logic          read_clk;
 
   logic          target_snapshot;
   logic          target_epoch;
@@ -157,8 +160,15 @@ module obb_hostif_clk (
     end
   end
 
-  // Request capture
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Request capture, 81 flops, loads in 0.028% of workload cycles
+  obb_clock_gate u_gate_request (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q   <= 1'b0;
       address_q <= 16'd0;
@@ -309,9 +319,17 @@ module obb_hostif_clk (
     end
   end
 
+  // Read result, 64 flops, loads in 0.017% of workload cycles
+  obb_clock_gate u_gate_read_result (
+    .clk     (clk),
+    .enable  (done && !write_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // The tck half reads this register only after the synchronized acknowledge, and a reset
   // here could corrupt a value it is sampling. It therefore has no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (done && !write_q) begin
       rdata_q <= read_result;
     end

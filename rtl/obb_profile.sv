@@ -5,6 +5,7 @@
 module obb_profile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        prof_we,
   input  logic [6:0]  prof_waddr,
@@ -108,6 +109,9 @@ module obb_profile (
   logic        bcast_segment_data_q;
   logic        host_data_q;
   logic [15:0] dout_q;
+  logic        read_clk;
+  logic        point_clk;
+  logic        host_read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +123,6 @@ module obb_profile (
       bcast_single_data_q <= 1'b0;
       bcast_segment_data_q <= 1'b0;
       host_data_q <= 1'b0;
-      dout_q <= 16'd0;
     end else begin
       bcast_read_q <= rep_req_q;
       bcast_single_q <= single_point;
@@ -129,12 +132,38 @@ module obb_profile (
       bcast_single_data_q <= bcast_single_q;
       bcast_segment_data_q <= bcast_segment_q;
       host_data_q <= host_read_q;
-      dout_q <= b_dout;
     end
   end
 
+  // The output register's clock runs only in the cycle a read's data
+  // arrives, and the register is used only in the cycle after.
+
+  // Profile read data, 16 flops, loads in 0.073% of workload cycles
+  obb_clock_gate u_gate_read_data (
+    .clk     (clk),
+    .enable  (bcast_read_q || host_read_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      dout_q <= 16'd0;
+    else
+      dout_q <= b_dout;
+  end
+
   // Edge 3: broadcast points
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  // Broadcast points, 32 flops, loads in 0.071% of workload cycles
+  obb_clock_gate u_gate_points (
+    .clk     (clk),
+    .enable  (bcast_data_q),
+    .scan_en (scan_en),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_lo <= 16'd0;
       prof_hi <= 16'd0;
@@ -150,11 +179,24 @@ module obb_profile (
 
   // Host read data
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prof_host_ack <= 1'b0;
+    else
+      prof_host_ack <= host_data_q;
+  end
+
+  // Host read data, 16 flops, loads in 0.001% of workload cycles
+  obb_clock_gate u_gate_host_read (
+    .clk     (clk),
+    .enable  (host_data_q),
+    .scan_en (scan_en),
+    .gclk    (host_read_clk)
+  );
+
+  always_ff @(posedge host_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prof_host_rdata <= 16'd0;
     end else begin
-      prof_host_ack <= host_data_q;
       if (host_data_q) begin
         prof_host_rdata <= dout_q;
       end

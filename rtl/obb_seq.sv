@@ -5,6 +5,7 @@
 module obb_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        seq_host_req,
   input  logic        seq_host_we,
   input  logic [2:0]  seq_host_addr,
@@ -64,6 +65,15 @@ module obb_seq (
   logic        est_more;
   logic        rep_more;
   logic [7:0]  probe_count;
+
+  // Gated clocks
+  logic        probe_addr_clk;
+  logic        pass_cycle_clk;
+  logic        pass_record_clk;
+  logic        estimate_clk;
+  logic        replay_clk;
+  logic        probe_clk;
+  logic        host_read_clk;
 
   // Host decode
   logic        host_write;
@@ -193,29 +203,52 @@ module obb_seq (
       irq_capture <= 1'b0;
       irq_pass    <= 1'b0;
       trig_enable <= 1'b0;
-      probe_addr  <= 11'd0;
     end else begin
       irq_capture <= irq_capture_next;
       irq_pass    <= irq_pass_next;
       if (host_write && (seq_host_addr == ADDR_CONFIG)) begin
         trig_enable <= seq_host_wdata[2];
       end
-      if (host_write && (seq_host_addr == ADDR_PROBE_ADDR)) begin
-        probe_addr <= seq_host_wdata[10:0];
-      end
+    end
+  end
+
+  // Probe address, 11 flops, loads no new value in the workload
+  obb_clock_gate u_gate_probe_addr (
+    .clk     (clk),
+    .enable  (host_write && (seq_host_addr == ADDR_PROBE_ADDR)),
+    .scan_en (scan_en),
+    .gclk    (probe_addr_clk)
+  );
+
+  always_ff @(posedge probe_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_addr <= 11'd0;
+    end else if (host_write && (seq_host_addr == ADDR_PROBE_ADDR)) begin
+      probe_addr <= seq_host_wdata[10:0];
     end
   end
 
   // Pass counters
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pass_start <= 1'b0;
+    else
+      pass_start <= start_pass;
+  end
+
+  // Pass cycle count, 15 flops, loads in 5.2% of workload cycles
+  obb_clock_gate u_gate_pass_cycle (
+    .clk     (clk),
+    .enable  (start_pass || pass_active),
+    .scan_en (scan_en),
+    .gclk    (pass_cycle_clk)
+  );
+
+  always_ff @(posedge pass_cycle_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_start  <= 1'b0;
       pass_cycle  <= 14'd0;
       slots_on    <= 1'b0;
-      pass_count  <= 16'd0;
-      pass_cycles <= 16'd0;
     end else begin
-      pass_start <= start_pass;
       if (start_pass) begin
         pass_cycle <= 14'd0;
       end else if (pass_active) begin
@@ -226,6 +259,22 @@ module obb_seq (
       end else if (pass_active && (pass_cycle == SEEK_LAST)) begin
         slots_on <= 1'b1;
       end
+    end
+  end
+
+  // Pass record, 30 flops, loads in 0.001% of workload cycles
+  obb_clock_gate u_gate_pass_record (
+    .clk     (clk),
+    .enable  (pass_end),
+    .scan_en (scan_en),
+    .gclk    (pass_record_clk)
+  );
+
+  always_ff @(posedge pass_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count  <= 16'd0;
+      pass_cycles <= 16'd0;
+    end else begin
       if (pass_end) begin
         pass_count  <= pass_count + 16'd1;
         pass_cycles <= 16'(pass_cycle) + 16'd1;
@@ -240,13 +289,26 @@ module obb_seq (
 
   // Estimate port
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      est_req <= 1'b0;
+    else
+      est_req <= (slot_issue && est_more) || start_probe;
+  end
+
+  // Estimate address and index, 23 flops, loads in 1.1% of workload cycles
+  obb_clock_gate u_gate_estimate (
+    .clk     (clk),
+    .enable  (start_pass || start_probe || est_req),
+    .scan_en (scan_en),
+    .gclk    (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_req   <= 1'b0;
       est_addr  <= 11'd0;
       est_more  <= 1'b0;
       est_index <= 11'd0;
     end else begin
-      est_req <= (slot_issue && est_more) || start_probe;
       if (start_pass) begin
         est_more <= 1'b1;
       end else if (est_req && (est_addr == LAST_WORD)) begin
@@ -269,9 +331,7 @@ module obb_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rep_req   <= 1'b0;
-      rep_addr  <= 11'd0;
       rep_more  <= 1'b0;
-      rep_index <= 11'd0;
     end else begin
       rep_req <= slot_issue && rep_more;
       if (est_req && pass_active && (est_addr == REPLAY_LEAD)) begin
@@ -279,6 +339,22 @@ module obb_seq (
       end else if (rep_req && (rep_addr == LAST_WORD)) begin
         rep_more <= 1'b0;
       end
+    end
+  end
+
+  // Replay address and index, 22 flops, loads in 1.1% of workload cycles
+  obb_clock_gate u_gate_replay (
+    .clk     (clk),
+    .enable  (start_pass || rep_req),
+    .scan_en (scan_en),
+    .gclk    (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_addr  <= 11'd0;
+      rep_index <= 11'd0;
+    end else begin
       if (start_pass) begin
         rep_addr <= 11'd0;
       end else if (rep_req) begin
@@ -293,7 +369,15 @@ module obb_seq (
   // Latency probe
   // The count is 0 after the edge that samples the probe request and reaches
   // the latency in the cycle the estimator's input register shows the word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Latency probe, 16 flops, loads no new value in the workload
+  obb_clock_gate u_gate_probe (
+    .clk     (clk),
+    .enable  (probe_active),
+    .scan_en (scan_en),
+    .gclk    (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_count <= 8'd0;
       latency     <= 8'd0;
@@ -339,11 +423,24 @@ module obb_seq (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      seq_host_ack <= 1'b0;
+    else
+      seq_host_ack <= seq_host_req;
+  end
+
+  // Host read data, 31 flops, loads in 0.001% of workload cycles
+  obb_clock_gate u_gate_host_read (
+    .clk     (clk),
+    .enable  (seq_host_req),
+    .scan_en (scan_en),
+    .gclk    (host_read_clk)
+  );
+
+  always_ff @(posedge host_read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_host_ack   <= 1'b0;
       seq_host_rdata <= 64'h0;
     end else begin
-      seq_host_ack <= seq_host_req;
       if (seq_host_req) begin
         seq_host_rdata <= read_data;
       end

@@ -5,6 +5,7 @@
 module obb_xbar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cap_req,
   input  logic [10:0] cap_addr,
   input  logic [63:0] cap_wdata,
@@ -46,6 +47,9 @@ module obb_xbar (
   logic [7:0]  bank_rep_q;
   logic [7:0]  bank_est_q;
   logic [7:0]  bank_host_q;
+  logic        request_clk;
+  logic        capture_data_clk;
+  logic        host_data_clk;
 
   // Bank outputs
   logic [7:0]  rep_hit;
@@ -57,6 +61,9 @@ module obb_xbar (
   logic [63:0] rep_merge;
   logic [63:0] est_merge;
   logic [63:0] host_merge;
+  logic        replay_data_clk;
+  logic        estimate_data_clk;
+  logic        host_read_clk;
 
   // Bank decode
   always_comb begin
@@ -90,7 +97,19 @@ module obb_xbar (
   end
 
   // Bank request registers, edge 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  // They change only in a cycle with a request or after one with a bank
+  // access. Between requests an idle bank's address then holds instead of
+  // following the host address, which no macro reads while A_MEN is low.
+
+  // Bank requests and addresses, 120 flops, loads in 3.3% of workload cycles
+  obb_clock_gate u_gate_requests (
+    .clk     (clk),
+    .enable  (cap_req || rep_req || est_req || host_req || (|bank_men_q)),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_men_q  <= 8'h00;
       bank_wen_q  <= 8'h00;
@@ -99,8 +118,6 @@ module obb_xbar (
       bank_est_q  <= 8'h00;
       bank_host_q <= 8'h00;
       bank_cap_q  <= 8'h00;
-      cap_din_q   <= 64'h0;
-      host_din_q  <= 64'h0;
       for (int k = 0; k < 8; k++) begin
         bank_addr_q[k] <= 8'h00;
       end
@@ -112,18 +129,49 @@ module obb_xbar (
       bank_est_q  <= est_take;
       bank_host_q <= host_take & {8{~host_we}};
       bank_cap_q  <= cap_bank;
-      cap_din_q   <= cap_wdata;
-      host_din_q  <= host_wdata;
       for (int k = 0; k < 8; k++) begin
         bank_addr_q[k] <= addr_next[k];
       end
     end
   end
 
+  // Write data is taken with its request, the only cycle a bank can write it
+
+  // Capture write data, 64 flops, loads in 0.38% of workload cycles
+  obb_clock_gate u_gate_capture_data (
+    .clk     (clk),
+    .enable  (cap_req),
+    .scan_en (scan_en),
+    .gclk    (capture_data_clk)
+  );
+
+  always_ff @(posedge capture_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      cap_din_q <= 64'h0;
+    else
+      cap_din_q <= cap_wdata;
+  end
+
+  // Host write data, 64 flops, loads in 0.012% of workload cycles
+  obb_clock_gate u_gate_host_data (
+    .clk     (clk),
+    .enable  (host_req),
+    .scan_en (scan_en),
+    .gclk    (host_data_clk)
+  );
+
+  always_ff @(posedge host_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      host_din_q <= 64'h0;
+    else
+      host_din_q <= host_wdata;
+  end
+
   // Banks
   obb_xbar_bank u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[0]),
     .req_wen   (bank_wen_q[0]),
     .req_ren   (bank_ren_q[0]),
@@ -145,6 +193,7 @@ module obb_xbar (
   obb_xbar_bank u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[1]),
     .req_wen   (bank_wen_q[1]),
     .req_ren   (bank_ren_q[1]),
@@ -166,6 +215,7 @@ module obb_xbar (
   obb_xbar_bank u_bank2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[2]),
     .req_wen   (bank_wen_q[2]),
     .req_ren   (bank_ren_q[2]),
@@ -187,6 +237,7 @@ module obb_xbar (
   obb_xbar_bank u_bank3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[3]),
     .req_wen   (bank_wen_q[3]),
     .req_ren   (bank_ren_q[3]),
@@ -208,6 +259,7 @@ module obb_xbar (
   obb_xbar_bank u_bank4 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[4]),
     .req_wen   (bank_wen_q[4]),
     .req_ren   (bank_ren_q[4]),
@@ -229,6 +281,7 @@ module obb_xbar (
   obb_xbar_bank u_bank5 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[5]),
     .req_wen   (bank_wen_q[5]),
     .req_ren   (bank_ren_q[5]),
@@ -250,6 +303,7 @@ module obb_xbar (
   obb_xbar_bank u_bank6 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[6]),
     .req_wen   (bank_wen_q[6]),
     .req_ren   (bank_ren_q[6]),
@@ -271,6 +325,7 @@ module obb_xbar (
   obb_xbar_bank u_bank7 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .req_men   (bank_men_q[7]),
     .req_wen   (bank_wen_q[7]),
     .req_ren   (bank_ren_q[7]),
@@ -307,17 +362,59 @@ module obb_xbar (
       rep_rvalid  <= 1'b0;
       est_rvalid  <= 1'b0;
       host_rvalid <= 1'b0;
-      rep_rdata   <= 64'h0;
-      est_rdata   <= 64'h0;
-      host_rdata  <= 64'h0;
     end else begin
       rep_rvalid  <= |rep_hit;
       est_rvalid  <= |est_hit;
       host_rvalid <= |host_hit;
-      rep_rdata   <= rep_merge;
-      est_rdata   <= est_merge;
-      host_rdata  <= host_merge;
     end
+  end
+
+  // Read data clocks run while a hit arrives and in the cycle after, which
+  // returns the port to zero as every idle cycle did before.
+
+  // Replay read data, 64 flops, loads in 2.3% of workload cycles
+  obb_clock_gate u_gate_replay_data (
+    .clk     (clk),
+    .enable  ((|rep_hit) || rep_rvalid),
+    .scan_en (scan_en),
+    .gclk    (replay_data_clk)
+  );
+
+  // Estimate read data, 64 flops, loads in 2.3% of workload cycles
+  obb_clock_gate u_gate_estimate_data (
+    .clk     (clk),
+    .enable  ((|est_hit) || est_rvalid),
+    .scan_en (scan_en),
+    .gclk    (estimate_data_clk)
+  );
+
+  // Host read data, 64 flops, loads in 0.004% of workload cycles
+  obb_clock_gate u_gate_host_read_data (
+    .clk     (clk),
+    .enable  ((|host_hit) || host_rvalid),
+    .scan_en (scan_en),
+    .gclk    (host_read_clk)
+  );
+
+  always_ff @(posedge replay_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      rep_rdata <= 64'h0;
+    else
+      rep_rdata <= rep_merge;
+  end
+
+  always_ff @(posedge estimate_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      est_rdata <= 64'h0;
+    else
+      est_rdata <= est_merge;
+  end
+
+  always_ff @(posedge host_read_clk or negedge rst_n) begin
+    if (!rst_n)
+      host_rdata <= 64'h0;
+    else
+      host_rdata <= host_merge;
   end
 
   // Schedule checks

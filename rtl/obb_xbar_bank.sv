@@ -5,6 +5,7 @@
 module obb_xbar_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_men,
   input  logic        req_wen,
   input  logic        req_ren,
@@ -29,6 +30,7 @@ module obb_xbar_bank (
   logic        rep_read;
   logic        est_read;
   logic        host_read;
+  logic        read_clk;
 
   // Write source, chosen beside the macro so each bus carries two data words
   assign sram_din = req_cap ? cap_din : host_din;
@@ -57,20 +59,36 @@ module obb_xbar_bank (
     end
   end
 
-  // A_DOUT goes straight into these flops with no logic in front, because the
-  // macro's slow-corner clock-to-output leaves under 2 ns of the period.
+  // Read hits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_dout_q <= 64'h0;
-      rep_hit     <= 1'b0;
-      est_hit     <= 1'b0;
-      host_hit    <= 1'b0;
+      rep_hit  <= 1'b0;
+      est_hit  <= 1'b0;
+      host_hit <= 1'b0;
     end else begin
-      bank_dout_q <= sram_dout;
-      rep_hit     <= rep_read;
-      est_hit     <= est_read;
-      host_hit    <= host_read;
+      rep_hit  <= rep_read;
+      est_hit  <= est_read;
+      host_hit <= host_read;
     end
+  end
+
+  // Bank read data, 64 flops, loads in 0.29% of workload cycles
+  obb_clock_gate u_gate_read_data (
+    .clk     (clk),
+    .enable  (rep_read || est_read || host_read),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  // A_DOUT goes straight into these flops with no logic in front, because the
+  // macro's slow-corner clock-to-output leaves under 2 ns of the period. Their
+  // clock runs only in the cycle the read data arrives, and in every other
+  // cycle the hit flags mask the bank's outputs.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_dout_q <= 64'h0;
+    else
+      bank_dout_q <= sram_dout;
   end
 
   // Port gating, first level of the AND-OR

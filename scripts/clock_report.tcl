@@ -6,11 +6,16 @@
 # the leaf buffers of some of its output registers. Pin and registers on that
 # net are then one buffer stage apart in depth, and such a stage takes 0.11 to
 # 0.14 ns (sg13g2_buf_8 at the slow corner), so 150 ps is the limit between
-# them. Output registers on other branches are only listed: the bank output
+# them. Where the output registers sit behind a clock gate, the SRAM hangs on
+# the net that feeds the gate instead, and its registers are clocked later by
+# the gate and the tree below it. That offset only adds to the read stage's
+# setup slack, and it must stay below the SRAM's fast-corner clock to output
+# less the register's hold time, so gated_limit bounds it. Output registers on other branches are only listed: the bank output
 # stage keeps about 1 ns at the slow corner after the SRAM's derated clock to
 # output (5.27 ns x 1.05), the setup uncertainty and the register's setup
 # time, and the flat timing run judges it.
 set skew_limit 0.150
+set gated_limit 0.600
 
 set ::env(SIGNOFF_MODE) func
 if {![info exists ::env(SIGNOFF_CORNER)] || $::env(SIGNOFF_CORNER) eq ""} {
@@ -65,6 +70,38 @@ proc clock_driver {pin} {
     }
   }
   return [list [name $cell] {}]
+}
+
+# The clock gate that a clock pin sits behind, through buffers and inverters,
+# or empty
+proc clock_gate_of {pin} {
+  set net [net_of $pin]
+  for {set depth 0} {$depth < 64 && [llength $net]} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    if {![llength $driver]} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $cell
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return {}
+    }
+    set net [net_of [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return {}
+}
+
+# Branch of a register: the net above its leaf buffer, or for a gated
+# register the net on its gate's clock input
+proc branch_of {pin} {
+  set gate [clock_gate_of $pin]
+  if {[llength $gate]} {
+    return [name [net_of [get_pins -of_objects $gate -filter "name == CLK"]]]
+  }
+  lindex [clock_driver $pin] 1
 }
 
 proc spread {pins} {
@@ -209,7 +246,7 @@ foreach sram $srams {
   # Output registers by the net above their leaf buffer
   set branches [dict create]
   foreach register $registers {
-    dict lappend branches [lindex [clock_driver $register] 1] $register
+    dict lappend branches [branch_of $register] $register
   }
 
   foreach pin [get_pins -quiet -of_objects $sram -filter "name == A_CLK || name == B_CLK"] {
@@ -224,13 +261,15 @@ foreach sram $srams {
       set shared [dict get $branches $branch]
     }
     set skew [tcl::mathfunc::max 0.0 {*}[lmap register $shared { expr {abs([latency $register] - $sram_latency)} }]]
-    set verdict ok
+    set gated [llength [lmap register $shared { expr {[llength [clock_gate_of $register]] ? 1 : [continue]} }]]
+    set limit [expr {$gated ? $gated_limit : $skew_limit}]
+    set verdict [expr {$gated ? "ok, gated" : "ok"}]
     if {![llength $shared]} {
       set verdict "off branch"
       fail "[name $pin] hangs on $branch, which clocks none of its output registers"
-    } elseif {$skew > $skew_limit} {
+    } elseif {$skew > $limit} {
       set verdict skew
-      fail [format "%s is %.3f ns from its output registers on %s (limit %.3f)" [name $pin] $skew $branch $skew_limit]
+      fail [format "%s is %.3f ns from its output registers on %s (limit %.3f)" [name $pin] $skew $branch $limit]
     }
     line "%-42s %-6s %8.3f %4d %8.3f %8.3f  %-28s %4d %8.3f  %s" [name $sram] [get_name $pin] $sram_latency \
       [llength $registers] $low $high $branch [llength $shared] $skew $verdict
@@ -239,11 +278,47 @@ foreach sram $srams {
 line ""
 line "reg_min and reg_max are the output registers' latency less the SRAM pin's."
 line "branch is the net above the SRAM's clock buffer, regs the output registers whose"
-line "leaf buffer hangs on it too, and skew the largest difference to those registers."
+line "leaf buffer or clock gate hangs on it too, and skew the largest difference to those"
+line "%s" [format "registers (limit %.3f ns, or %.3f ns behind a clock gate)." $skew_limit $gated_limit]
 if {[llength $sram_pins]} {
   lassign [spread $sram_pins] low high skew
   line "%-34s %6d %8.3f %8.3f %8.3f" "SRAM clock pins" [llength $sram_pins] $low $high $skew
 }
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+set gate_registers [dict create]
+set gated_count 0
+foreach register [dict keys $clock_pin] {
+  set gate [clock_gate_of [dict get $clock_pin $register]]
+  if {[llength $gate]} {
+    dict lappend gate_registers [name $gate] [dict get $clock_pin $register]
+    incr gated_count
+  }
+}
+line ""
+line "%-56s %6s %8s %8s %8s %8s" gate sinks gate_clk min max skew
+set gate_cells [dict create]
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  dict set gate_cells [name $cell] $cell
+}
+set gates [lsort [dict keys $gate_cells]]
+foreach gate $gates {
+  set gate_latency [latency [get_pins -of_objects [dict get $gate_cells $gate] -filter "name == CLK"]]
+  if {![dict exists $gate_registers $gate]} {
+    fail "clock gate $gate clocks no register"
+    line "%-56s %6d %8.3f %8s %8s %8s" $gate 0 $gate_latency - - -
+    continue
+  }
+  set pins [dict get $gate_registers $gate]
+  lassign [spread $pins] low high skew
+  line "%-56s %6d %8.3f %8.3f %8.3f %8.3f" $gate [llength $pins] $gate_latency $low $high $skew
+}
+line "gate_clk is the latency at the gate's clock input, min and max those of its registers."
+line "%s" [format "%d clock gates, %d of %d registers gated (%.1f%%)" [llength $gates] $gated_count \
+  [dict size $clock_pin] [expr {100.0 * $gated_count / max(1, [dict size $clock_pin])}]]
 
 # Setup of the read stage itself
 set stage [sta::find_timing_paths -path_delay max -from $srams -group_path_count 1 -endpoint_path_count 1]

@@ -80,22 +80,48 @@ if {$activity ne ""} {
   }
 }
 
-# Clock gate outputs
-# The gated clock toggles twice in every enabled cycle and is high half of it.
+# Gated clocks
+# A gate's duty is the share of clk cycles in which it opens, from the RTL run
+# of tests/load_share/run.sh. Its output and every pin of the subtree below
+# it, through buffers and inverters down to the register clock pins, toggle
+# at that share of the clock's rate. Gates inside the channels belong to the
+# channels' own run.
+proc gated_pins {pin} {
+  set pins {}
+  set pending [list $pin]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend pins $current
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $current] -filter "direction == input"] {
+      lappend pins $load
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $pins
+}
+
 set gates 0
 if {$duties ne ""} {
   if {![file exists $duties]} { stage_fail "missing gate duty file $duties" }
+  set clock [lindex [get_clocks -quiet clk] 0]
+  if {$clock eq ""} { stage_fail "no clock clk" }
+  set rate [expr {2.0 / ([get_property $clock period] * 1e-9)}]
   set handle [open $duties]
   while {[gets $handle line] >= 0} {
     if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { stage_fail "bad duty line '$line'" }
     lassign $line gate duty
-    set cell [get_cells -quiet $gate/u_cell]
-    if {$cell eq ""} { set cell [get_cells -quiet $gate] }
-    if {$cell eq ""} continue
-    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    set clock [lindex [get_clocks -quiet clk] 0]
-    if {$output eq "" || $clock eq ""} continue
-    sta::set_power_pin_activity $output [expr {2.0 * $duty / ([get_property $clock period] * 1e-9)}] [expr {0.5 * $duty}]
+    regsub {^[^.]+[.]dut[.]} $gate {} gate
+    if {[string match u_core.g_channel* $gate]} continue
+    set cell [get_cells -quiet $gate.u_cell]
+    if {$cell eq ""} { stage_fail "no clock gate $gate.u_cell in the database" }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [gated_pins $output] {
+      sta::set_power_pin_activity $pin [expr {$rate * $duty}] [expr {0.5 * $duty}]
+    }
     incr gates
   }
   close $handle

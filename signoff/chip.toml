@@ -231,3 +231,28 @@ reason = "the host interface raises cfg_we only for configuration offsets 0 to 5
 module = "obb_estimator"
 text   = ["default: est_host_rdata <= '0;"]
 reason = "the host interface sets bit 8 of the estimator address only for register offsets 0 to 5, 8 and 9, which all have their own arms"
+
+[[coverage.exclude]]
+module = "obb_capture"
+text   = ["end else if (word_ready) begin"]
+reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"
+
+[[coverage.exclude]]
+module = "obb_estimator"
+text   = ["if (est_host_req) begin", "end else if (host_req_q && host_we_q && host_addr_q[8]) begin", "end else if (est_start) begin", "if (est_rvalid) begin", "end else if (valid_3) begin", "end else if (host_req_q && !host_addr_q[8]) begin", "end else if (host_req_q && host_addr_q[8]) begin"]
+reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"
+
+[[coverage.exclude]]
+module = "obb_hostif_clk"
+text   = ["end else if (start) begin", "if (done && !write_q) begin"]
+reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"
+
+[[coverage.exclude]]
+module = "obb_profile"
+text   = ["end else if (bcast_data_q) begin", "if (host_data_q) begin"]
+reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"
+
+[[coverage.exclude]]
+module = "obb_seq"
+text   = ["end else if (host_write && (seq_host_addr == ADDR_PROBE_ADDR)) begin", "end else if (pass_active) begin", "if (pass_end) begin", "end else if (rep_req) begin", "end else if (probe_active) begin", "if (seq_host_req) begin"]
+reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"

@@ -86,6 +86,40 @@ proc net_driver { net } {
   return "NULL"
 }
 
+# Where the output registers sit behind a clock gate, the SRAM is clocked
+# from the net that feeds the gate, since its clock must run in the cycles
+# that the gate holds closed.
+proc ungated_net { net } {
+  set result $net
+  set current $net
+  while { 1 } {
+    set driver [net_driver $current]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_*lgcp_* $master] } {
+      set result [[$inst findITerm CLK] getNet]
+      set current $result
+    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+      set input "NULL"
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          set input [$iterm getNet]
+        }
+      }
+      if { $input eq "NULL" } {
+        break
+      }
+      set current $input
+    } else {
+      break
+    }
+  }
+  return $result
+}
+
 # After the tree
 proc attach_sram_clocks {} {
   set block [ord::get_db_block]
@@ -123,6 +157,7 @@ proc attach_sram_clocks {} {
     if { $parent eq "NULL" } {
       utl::error FLW 62 "leaf buffer [$leaf_buffer getName] has no input net"
     }
+    set parent [ungated_net $parent]
 
     # One buffer for each SRAM, beside its first clock pin
     if { ![dict exists $done $name] } {

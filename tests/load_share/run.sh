@@ -34,4 +34,4 @@ $command >"$work/run.log" 2>&1 || { tail -20 "$work/run.log"; echo "FAIL  load_s
 grep -q "BENCH PASS" "$work/run.log" || { echo "FAIL  load_share  no BENCH PASS in $work/run.log"; exit 1; }
 
 python3 tests/load_share/load_share.py table "$work/run.log" "$output" --command "$command" \
-    ${CHANGE_SHARE:+--change-share "$CHANGE_SHARE"} --gates "$work/gate_duty.txt"
+    --gates "$work/gate_duty.txt"
