@@ -70,21 +70,6 @@ channel-run chip-run:
 clean-channel clean-chip:
 	rm -rf build/$(subst clean-,,$@)
 
-# ----------------------------------------------------------------------------
-# Erratum E3 fix, a metal-only ECO on the routed channel
-# ----------------------------------------------------------------------------
-.PHONY: eco-source channel-eco-synth
-ECO_SOURCE := build/eco/src
-
-# Patched copy of the source, with its own design files for sign-off
-eco-source:
-	eco/apply.sh $(ECO_SOURCE)
-	python3 eco/design_json.py . $(ECO_SOURCE)
-
-# The patched channel RTL, synthesised as the release was
-channel-eco-synth: eco-source
-	eco/channel_synth.sh $(ECO_SOURCE) build/channel-eco
-
 else
 
 # ----------------------------------------------------------------------------
@@ -260,5 +245,3 @@ endif
 
 endif
 
-include eco/eco.mk
-include eco/handoff.mk

@@ -69,6 +69,9 @@ step paths-channel python3 scripts/path_excerpts.py build/signoff/channel-full \
     "channel, make signoff at $(git rev-parse --short HEAD)" build/handoff/paths_channel.txt
 step paths-chip   python3 scripts/path_excerpts.py build/signoff/chip-full \
     "chip, make signoff at $(git rev-parse --short HEAD)" build/handoff/paths_chip.txt
+step load-share   env LOAD_SHARE_OUTPUT=build/handoff/load_share.txt tests/load_share/run.sh
+step power-breakdown python3 scripts/power_breakdown.py build/signoff/chip-full build/signoff/channel-full \
+    build/handoff/power_breakdown.txt
 
 # Each check's own failing case
 step floorplan-bad    openroad -no_init -exit tests/cases/check_floorplan_bad.tcl
@@ -85,65 +88,8 @@ step pad-list-bad     openroad -python -no_init -no_splash -exit tests/cases/pad
 step spare-list-bad   openroad -python -no_init -no_splash -exit tests/cases/spare_list_bad.py
 step decap-cap-bad    tests/cases/decap_cap_bad.sh
 step decap-report-bad tests/cases/decap_report_bad.sh
-
-# ============================================================================
-# Erratum E3 fix: metal-only ECO on the channel of the release above
-# ============================================================================
-
-eco_spares="spare_01_00_* spare_02_00_* spare_02_01_* spare_03_00_* spare_03_01_*"
-eco_chip=build/chip-eco
-eco_channel=build/channel-eco
-
-step eco-source      make eco-source
-step eco-synth       make channel-eco-synth
-step eco-layout      make channel-eco channel-eco-gds
-step eco-xor         make channel-eco-xor
-step eco-views       make channel-eco-views
-step eco-chip        make chip-eco
-step eco-chip-xor    make chip-eco-xor
-# The chip's own database stays release 1.2's, which sign-off's frozen check
-# declines to compare with itself (signoff/pending)
-step eco-chip-same   bash -c 'cmp build/chip/6_final.odb build/chip-eco/6_final.odb && cmp build/chip/6_final.def build/chip-eco/6_final.def'
-step eco-release     make release-eco
-step signoff-channel-eco signoff run signoff/channel_eco.toml --record --out build/signoff/channel_eco-full -j "$jobs"
-step signoff-chip-eco    signoff run signoff/chip_eco.toml    --record --out build/signoff/chip_eco-full    -j "$jobs"
-
-# The E3 runs, at RTL and after a scan load through the chains
-step e3-test         eco/e3_test.sh fixed
-step e3-scan         env CHIP_ODB=$eco_chip/6_final.odb CHANNEL_ODB=$eco_channel/6_final.odb \
-    E3_SCAN_WORK=build/e3_scan eco/e3_scan.sh
-
-# Own checks on the fixed layouts
-step eco-floorplan   env CHIP_ODB=$eco_chip/6_final.odb CHANNEL_ODB=$eco_channel/6_final.odb \
-    openroad -no_init -exit scripts/check_floorplan.tcl
-step eco-scan-shift  env CHIP_ODB=$eco_chip/6_final.odb CHANNEL_ODB=$eco_channel/6_final.odb \
-    SCAN_WORK=build/scan_shift_eco scripts/scan_shift.sh
-step eco-xcheck      env DESIGN_JSON=build/eco/src/designs/chip_eco.json XCHECK_WORK=build/xcheck_eco \
-    scripts/xcheck.sh
-step eco-flat-timing env CHIP_RUN=build/signoff/chip_eco-full CHANNEL_RUN=build/signoff/channel_eco-full \
-    FLAT_WORK=build/flat_timing_eco scripts/flat_timing.sh
-step eco-power       "$PYTHON_EXE" scripts/check_power.py \
-    --chip build/signoff/chip_eco-full --channel build/signoff/channel_eco-full
-step eco-latency     env LATENCY_RUN=build/signoff/chip_eco-full sta -no_init -exit scripts/check_latency.tcl
-step eco-scan-capture env CHIP_DIR=$eco_chip CHANNEL_DIR=$eco_channel SCAN_CAPTURE_WORK=build/scan_capture_eco \
-    CHIP_DESIGN=build/eco/src/designs/chip_eco.json CHANNEL_DESIGN=build/eco/src/designs/channel_eco.json \
-    scripts/scan_capture.sh
-step eco-pad-list    env CHIP_ODB=$eco_chip/6_final.odb HANDOFF_DIR=build/handoff-eco \
-    openroad -python -no_init -no_splash -exit scripts/pad_list.py
-step eco-spare-list  env CHIP_ODB=$eco_chip/6_final.odb CHANNEL_ODB=$eco_channel/6_final.odb \
-    HANDOFF_DIR=build/handoff-eco SPARES_IN_USE="$eco_spares" \
-    openroad -python -no_init -no_splash -exit scripts/spare_list.py
-step eco-paths-channel python3 scripts/path_excerpts.py build/signoff/channel_eco-full \
-    "fixed channel, make signoff at $(git rev-parse --short HEAD)" build/handoff-eco/paths_channel.txt
-
-# Failing cases of the E3 checks: the XOR on a moved cell, the wire check on
-# the release's own database, and the E3 runs on release 1.2's RTL and
-# netlists
-step eco-xor-bad     make channel-eco-xor-test
-step eco-wires-bad   make channel-eco-wires-test
-# (exit status 1 is a failing run, 2 a test that could not run)
-step e3-test-release bash -c 'eco/e3_test.sh release; [ $? -eq 1 ]'
-step e3-scan-release bash -c 'E3_SCAN_WORK=build/e3_scan_release eco/e3_scan.sh | tee /dev/stderr | grep -q "^FAIL  e3_scan_tb"'
+step power-breakdown-bad tests/cases/power_breakdown_bad.sh
+step stage-checksums-bad tests/cases/stage_checksums_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

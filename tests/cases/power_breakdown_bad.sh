@@ -6,8 +6,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 python=${PYTHON_EXE:-python3}
-chip=${CHIP_SIGNOFF:-/var/cache/organdyne-clean8/signoff/chip-full}
-channel=${CHANNEL_SIGNOFF:-/var/cache/organdyne-clean8/signoff/channel-full}
+chip=${CHIP_SIGNOFF:-build/signoff/chip-full}
+channel=${CHANNEL_SIGNOFF:-build/signoff/channel-full}
 if [ ! -f "$chip/power/instances.tsv" ] || [ ! -f "$channel/power/instances.tsv" ]; then
     echo "FAIL  power_breakdown_bad  cannot read $chip or $channel"
     exit 1
