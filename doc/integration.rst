@@ -262,11 +262,11 @@ corrected in this design. Each has a workaround for the host or the board.
        but a test mode can leave it at any value (a scan load or a capture
        cycle writes it). The next pass then corrects samples 0 to 255 (words
        0 to 7) by that value, until the restart at word 8. Fixed in release
-       1.3 by a metal-only change on spare cells: the pass start clears the
-       register, ahead of the first group (section 8).
+       1.3 by a metal-only change on spare cells, and in release 1.4 in the
+       RTL: the pass start clears the register, ahead of the first group.
      - Release 1.2 and earlier: pulse RST_N after any use of TEST_MODE and
-       before the first functional pass. Release 1.3 needs no workaround for
-       E3, but E6 still asks for the same pulse.
+       before the first functional pass. Release 1.3 and later need no
+       workaround for E3.
    * - E4
      - In the test modes the RST_N pad replaces the sclk-domain reset, so the
        sample counter, the packing register and the buffer slot pointer of
@@ -292,9 +292,14 @@ corrected in this design. Each has a workaround for the host or the board.
        next pass starts the clock, those leftover groups issue first and
        reach the correlation sums after the pass has cleared them, so the
        pass's results are wrong. Found by analysis and a channel-level
-       simulation, not by the chip testbench.
-     - Pulse RST_N after any use of TEST_MODE and before the first
-       functional pass, as for E3.
+       simulation, not by the chip testbench. Fixed in release 1.4: the
+       pass start clears the group count and every valid bit of the
+       datapath, and the results add only while the channel runs.
+     - Release 1.3 and earlier: pulse RST_N after any use of TEST_MODE and
+       before the first functional pass, as for E3. Release 1.4 needs no
+       workaround for E6. A scan test still leaves every register, the
+       configuration included, at the values it shifted in, so the host
+       programs the registers again before a functional pass.
 
 8. Spare cells and decap
 ========================
@@ -333,16 +338,10 @@ supply is not as described. The groups were sized for a fix of the order of
 clearing a 24-bit register at the start of a pass in each channel, such as
 the profile ramp register of erratum E3, plus a small counter at the chip.
 
-Release 1.3 uses 44 of the channel's spare cells for the E3 fix, in the five
-groups spare_01_00, spare_02_00, spare_02_01, spare_03_00 and spare_03_01
-near the profile ramp register, and so 176 in the four channel instances.
-They force each of the 22 ramp bits' next value to 0 while the pass-start
-strobe is high: a NOR2 in each of spare_01_00, spare_02_00 and spare_03_00
-gives the inverted strobe, and NAND2, NOR2, AND-OR-invert, OR-AND-invert,
-MUX2 and inverters gate the data, at the flop's D for 19 bits and ahead of
-the existing logic for bits 17, 20 and 21.
-No spare flip-flop and no tie-high cell is used, and the chip's own spares
-are untouched. ``build/handoff-eco/spare_cells.txt`` lists the spares in use.
+Release 1.3 used 44 of the channel's spare cells for its metal-only E3 fix,
+in the five groups near the profile ramp register, with no spare flip-flop
+and no tie-high cell. Release 1.4 is a new layout with the fix in the RTL, so
+every spare cell of both levels is free again.
 
 Wherever four sites or more are free, the rows are filled with decap cells
 (sg13g2_decap_8 and sg13g2_decap_4), and the rest with plain fill. The decap

@@ -95,9 +95,11 @@ capture clears those flops at once. Every flop with a reset resets to 0.
 
 In the test modes the sclk domain is not reset between captures, so a
 functional capture run with TEST_MODE high may start up to three words off
-(integration notes, erratum E4). After a test, RST_N must be pulsed with
-TEST_MODE low before the first functional pass (erratum E6, and in release
-1.2 also E3).
+(integration notes, erratum E4). In release 1.3 and earlier, RST_N must be
+pulsed with TEST_MODE low after a test and before the first functional pass
+(errata E3 and E6). Release 1.4 clears the channel state of both errata at
+the start of a pass, but the host still programs the registers again after a
+test, since a scan load leaves them at the values shifted in.
 
 6. Scan chains
 ==============
@@ -178,11 +180,6 @@ failing on a chip whose latch is removed. Spare flops are listed apart and
 not compared. On the final netlists of S13 and S14 (release 1.2) and of S15
 and S16 (1.3, against the patched RTL) all 7,635 chained flops are compared
 in 4 seeds with no difference from the RTL.
-
-Release 1.3's E3 fix uses 44 spare logic cells in each channel and no spare
-flop, so every spare flop is still on no chain with its inputs tied, and the
-capture check's flop set is unchanged. ``build/handoff-eco/spare_cells.txt``
-(``runs/spare_cells_eco.txt``) lists the spares in use.
 
 7. IDCODE
 =========

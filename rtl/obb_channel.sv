@@ -221,15 +221,22 @@ module obb_channel (
   // Stage 0: group issue
   // ==========================================================================
 
-  // A word stays in the input register for four cycles, one group a cycle
+  // A word stays in the input register for four cycles, one group a cycle.
+  // A scan load or a capture cycle can stop the datapath clock part-way
+  // through a word, so pass_load clears the group count and every valid bit
+  // (erratum E6). The first datapath edge of a pass is the one after the
+  // load cycle, which still sees pass_load. Groups are dropped only while
+  // pass_load is high, and the sequencer issues none there.
   assign group_issue   = rep_valid_q || (group != 2'd0);
   assign group_index   = {rep_index_q, group};
   assign group_samples = rep_word_q[16 * group +: 16];
 
   // Profile ramp, slope times offset / 8
-  // The ramp restarts at each epoch centre. Words 2040 to 2045 restart it
-  // with a zero slope, so it is zero at the end of every pass and needs no
-  // clear at the start of the next.
+  // The ramp restarts at each epoch centre, and words 2040 to 2045 restart it
+  // with a zero slope. A scan load or a capture cycle can still leave any
+  // value in it, so pass_load clears it (erratum E3). The clear wins over a
+  // group step, but the first group of a pass issues 1,155 cycles after
+  // pass_load, so no step is lost.
   assign segment_start = rep_index_q[3] && (rep_index_q[2:0] == 3'd0) && (group == 2'd0);
   assign profile_slope = prof_hi_q - prof_lo_q;
 
@@ -245,7 +252,7 @@ module obb_channel (
       second_before_1 <= 1'b0;
       second_equal_1  <= 1'b0;
     end else begin
-      valid_1         <= group_issue;
+      valid_1         <= group_issue && !pass_load;
       samples_1       <= group_samples;
       profile_base_1  <= prof_lo_q;
       first_before_1  <= {1'b0, group_index} < first_group;
@@ -259,6 +266,10 @@ module obb_channel (
         else
           profile_ramp <= profile_ramp + {{6{profile_slope[15]}}, profile_slope};
       end
+      if (pass_load)
+        profile_ramp <= '0;
+      if (pass_load)
+        group <= '0;
     end
   end
 
@@ -276,7 +287,7 @@ module obb_channel (
       second_before_2 <= 1'b0;
       second_equal_2  <= 1'b0;
     end else begin
-      valid_2         <= valid_1;
+      valid_2         <= valid_1 && !pass_load;
       samples_2       <= samples_1;
       correction_2    <= profile_base_1 + profile_ramp[21:6];
       first_before_2  <= first_before_1;
@@ -320,7 +331,7 @@ module obb_channel (
       for (int i = 0; i < 8; i++)
         replica_3[i] <= '0;
     end else begin
-      valid_3       <= valid_2;
+      valid_3       <= valid_2 && !pass_load;
       samples_3     <= samples_2;
       data_negate_3 <= data_negate;
       for (int i = 0; i < 8; i++)
@@ -388,7 +399,7 @@ module obb_channel (
       for (int r = 0; r < 6; r++)
         group_sum_4[r] <= '0;
     end else begin
-      valid_4 <= valid_3;
+      valid_4 <= valid_3 && !pass_load;
       for (int r = 0; r < 6; r++)
         group_sum_4[r] <= group_sum[r];
     end
@@ -398,7 +409,10 @@ module obb_channel (
   // Stage 4: accumulators
   // ==========================================================================
 
-  // Results stay on the free clock because the host reads them between passes
+  // Results stay on the free clock because the host reads them between passes.
+  // A valid_4 left high by a test mode never clears while the datapath clock
+  // is stopped, so only a running channel adds (erratum E6). A channel not
+  // enabled then holds its results at 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 6; r++)
@@ -406,7 +420,7 @@ module obb_channel (
     end else if (pass_load) begin
       for (int r = 0; r < 6; r++)
         result[r] <= '0;
-    end else if (valid_4) begin
+    end else if (valid_4 && running) begin
       for (int r = 0; r < 6; r++)
         result[r] <= result[r] + {{18{group_sum_4[r][4]}}, group_sum_4[r]};
     end

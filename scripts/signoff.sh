@@ -70,6 +70,9 @@ step paths-channel python3 scripts/path_excerpts.py build/signoff/channel-full \
 step paths-chip   python3 scripts/path_excerpts.py build/signoff/chip-full \
     "chip, make signoff at $(git rev-parse --short HEAD)" build/handoff/paths_chip.txt
 step load-share   env LOAD_SHARE_OUTPUT=build/handoff/load_share.txt tests/load_share/run.sh
+step e3-test      tests/e3/e3_test.sh
+step e6-test      tests/e6/e6_test.sh
+step e6-scan      env CHANNEL_ODB=build/channel/6_final.odb tests/e6/e6_scan.sh
 step power-breakdown python3 scripts/power_breakdown.py build/signoff/chip-full build/signoff/channel-full \
     build/handoff/power_breakdown.txt
 

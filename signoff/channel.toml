@@ -117,6 +117,35 @@ files     = ["tb/obb_channel_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=hold", "+test=restart"]
 
+# Erratum E6 at the pins: SCAN_EN opens the datapath clock for eight edges of a
+# TEST_MODE interval while words are on the replay bus, and the next pass
+# must match a pass after reset
+[[extra_bench]]
+top       = "e6_pins_tb"
+files     = ["tests/e6/e6_pins_tb.sv"]
+inc       = ["tests/e6"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=e6"]
+
+# ============================================================================
+# Errata tests
+# ============================================================================
+
+# Both tests load state into the channel during a test mode, which the bench
+# must not do, so they are the project's own. Each must fail with its fix
+# taken out of the RTL.
+[[fault]]
+name    = "e3_no_clear"
+patch   = "tests/e3/no_clear.patch"
+command = "tests/e3/e3_test.sh 1"
+says    = "BENCH FAIL  e3_test"
+
+[[fault]]
+name    = "e6_no_clear"
+patch   = "tests/e6/no_clear.patch"
+command = "tests/e6/e6_test.sh 1"
+says    = "BENCH FAIL  e6_test"
+
 # ============================================================================
 # Committed views
 # ============================================================================
