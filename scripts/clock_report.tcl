@@ -299,24 +299,66 @@ foreach register [dict keys $clock_pin] {
   }
 }
 line ""
-line "%-56s %6s %8s %8s %8s %8s" gate sinks gate_clk min max skew
+line "%-56s %6s %8s %8s %8s %8s %8s" gate sinks gate_clk min max skew enable
 set gate_cells [dict create]
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
   dict set gate_cells [name $cell] $cell
 }
 set gates [lsort [dict keys $gate_cells]]
 foreach gate $gates {
-  set gate_latency [latency [get_pins -of_objects [dict get $gate_cells $gate] -filter "name == CLK"]]
+  set cell [dict get $gate_cells $gate]
+  set clock_input [get_pins -of_objects $cell -filter "name == CLK"]
+  set gate_latency [latency $clock_input]
+
+  # No gate in series: a gate's own clock comes from the free tree
+  set upstream [clock_gate_of $clock_input]
+  if {[llength $upstream]} {
+    fail "clock gate $gate is clocked through clock gate [name $upstream]"
+  }
+
+  # Setup of the enable at the gate, the clock gating check
+  set enable_slack -
+  set paths [sta::find_timing_paths -path_delay max -to [get_pins -of_objects $cell -filter "name == GATE"] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths]} {
+    set enable_slack [format %.3f [expr {[[lindex $paths 0] slack] * 1e9}]]
+  }
+
   if {![dict exists $gate_registers $gate]} {
     fail "clock gate $gate clocks no register"
-    line "%-56s %6d %8.3f %8s %8s %8s" $gate 0 $gate_latency - - -
+    line "%-56s %6d %8.3f %8s %8s %8s %8s" $gate 0 $gate_latency - - - $enable_slack
     continue
   }
   set pins [dict get $gate_registers $gate]
   lassign [spread $pins] low high skew
-  line "%-56s %6d %8.3f %8.3f %8.3f %8.3f" $gate [llength $pins] $gate_latency $low $high $skew
+  line "%-56s %6d %8.3f %8.3f %8.3f %8.3f %8s" $gate [llength $pins] $gate_latency $low $high $skew $enable_slack
 }
-line "gate_clk is the latency at the gate's clock input, min and max those of its registers."
+line "gate_clk is the latency at the gate's clock input, min and max those of its registers,"
+line "and enable the setup slack of the gate's enable at its GATE pin (clock gating check)."
+
+# No SRAM clock pin behind a gate, since an SRAM must be clocked in cycles
+# when its output registers' gate is closed
+foreach pin $sram_pins {
+  set gate [clock_gate_of $pin]
+  if {[llength $gate]} {
+    fail "[name $pin] is clocked through clock gate [name $gate]"
+  }
+}
+
+# Tree summary: insertion delay and skew over every clk register, and the
+# tree's buffers by cell
+set clk_pins [lmap pin [dict values $clock_pin] { expr {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk] >= 0 ? $pin : [continue]} }]
+if {[llength $clk_pins]} {
+  lassign [spread $clk_pins] low high skew
+  line "%-34s %6d %8.3f %8.3f %8.3f" "registers on clk" [llength $clk_pins] $low $high $skew
+}
+set buffers [dict create]
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_buf_*"] {
+  if {[regexp {^(clkbuf_|sram_clkbuf_)} [lindex [split [name $cell] ./] end]]} {
+    dict incr buffers [get_property $cell ref_name]
+  }
+}
+line "%s" "clock tree buffers: [join [lmap {master count} [lsort -stride 2 -index 0 $buffers] { expr {"$count $master"} }] {, }]"
 line "%s" [format "%d clock gates, %d of %d registers gated (%.1f%%)" [llength $gates] $gated_count \
   [dict size $clock_pin] [expr {100.0 * $gated_count / max(1, [dict size $clock_pin])}]]
 

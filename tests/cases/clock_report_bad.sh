@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# clock_report_bad.sh : clock report with an SRAM on another branch
+# clock_report_bad.sh : clock report with an SRAM off its branch
 # ============================================================================
 set -uo pipefail
 
@@ -50,9 +50,42 @@ output=$(CHIP_RUN=$work/run CHANNEL_RUN=$channel_run SIGNOFF_CORNER=$corner CLOC
     sta -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl 2>&1)
 status=$?
 echo "$output" | grep -E "^(PASS|FAIL)  "
-if [ "$status" -ne 0 ] && grep -qE "^FAIL  clock_report  $corner  .*/A_CLK hangs on .*which clocks none of its output registers" <<<"$output"; then
-    echo "PASS  clock_report_bad  the moved clock pin failed"
+if [ "$status" -eq 0 ] || ! grep -qE "^FAIL  clock_report  $corner  .*/A_CLK hangs on .*which clocks none of its output registers" <<<"$output"; then
+    echo "FAIL  clock_report_bad  exit status $status, no branch failure"
+    exit 1
+fi
+echo "PASS  clock_report_bad  the moved clock pin failed"
+
+# The first bank's A_CLK moved behind the first clock gate of the chip's own area
+gated=$(awk '
+    /^ *sg13g2_slgcp_1 / { inside = 1 }
+    inside && match($0, /\.GCLK\([^)]*\)/) {
+        print substr($0, RSTART + 6, RLENGTH - 7)
+        exit
+    }
+' "$netlist")
+if [ -z "$gated" ]; then
+    echo "FAIL  clock_report_bad  no clock gate in $netlist"
+    exit 1
+fi
+awk -v from="$first" -v to="$gated" '
+    /^ *RM_IHPSG13_1P_256x64_c2_bm_bist / && !done { inside = 1 }
+    inside && index($0, ".A_CLK(" from ")") {
+        sub(/\.A_CLK\([^)]*\)/, ".A_CLK(" to ")")
+        inside = 0
+        done = 1
+    }
+    { print }
+' "$netlist" >"$work/run/layout/final.v"
+echo "A_CLK of the first bank moved from $first to $gated"
+
+output=$(CHIP_RUN=$work/run CHANNEL_RUN=$channel_run SIGNOFF_CORNER=$corner CLOCK_OUT=$work \
+    sta -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl 2>&1)
+status=$?
+echo "$output" | grep -E "^(PASS|FAIL)  "
+if [ "$status" -ne 0 ] && grep -qE "^FAIL  clock_report  $corner  .*/A_CLK is clocked through clock gate " <<<"$output"; then
+    echo "PASS  clock_report_bad  the gated clock pin failed"
     exit 0
 fi
-echo "FAIL  clock_report_bad  exit status $status, no branch failure"
+echo "FAIL  clock_report_bad  exit status $status, no gated-clock failure"
 exit 1
