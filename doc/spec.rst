@@ -69,9 +69,9 @@ flip-flops then run on the falling edge of clk.
 
 Release 1.3 drew 45.57 mW on the sign-off workload (test=workload) at 140 MHz
 and the typical corner. Of that, the chip's own clock network took 15.05 mW
-and its 3,075 clk flip-flops 14.97 mW, about 4.9 uW each from the clock pin
-alone, while no register group of the chip's own area loaded a new value in
-more than 5.2% of the workload's cycles (runs/power_breakdown_1.3.txt and
+and its 3,075 flip-flops 14.97 mW, almost all of it internal power at the
+clock pins of the 2,620 on clk, while no register group of the chip's own
+area loaded a new value in more than 5.2% of the workload's cycles (runs/power_breakdown_1.3.txt and
 runs/load_share_1.3.txt, from run S14). From release 1.4 every register
 group of eight flip-flops or more that loads under an enable runs on a clock
 gate of its own, opened by exactly the condition under which it loads.
@@ -83,8 +83,11 @@ channel's datapath clock works the same way. The table gives the gates of
 the chip's own area with the share of workload cycles in which each opens,
 measured by tests/load_share/run.sh on the release 1.4 RTL. The saving is
 what the gated flops and their share of the clock tree drew in release 1.3
-(4.87 uW a flop and 3.71 uW a sink with sg13g2_buf_4 leaves), less the share
-in which the gate is open.
+(4.87 uW a flop and 3.71 uW a sink with sg13g2_buf_4 leaves, both averaged
+over all 3,075 flip-flops), less the share in which the gate is open. It is
+an upper estimate, since the trunk above the gates keeps running and the
+gates draw power of their own. The measured figure is the sign-off power of
+the release run.
 
 ================================== ============================= ===== ====== ======
 gate                               enable                        flops open   saving
@@ -140,11 +143,17 @@ below hold for every gate.
   and must settle before the rising edge at the gate's CLK pin, which comes
   one subtree earlier than at its registers. Sign-off times this as a clock
   gating check in every mode.
-* Clock tree. The tree builder treats each gate as a sink of the clk tree
-  and builds a subtree below it, and counts that subtree's insertion delay
-  when it balances the clk tree. A gated register is clocked later than a
-  free one by the gate's delay and its subtree. Hold repair at the fast
-  corner covers the paths from free into gated registers.
+* Clock tree. The tree builder takes each gate's CLK pin as a sink of the
+  clk tree, balanced with the free registers, and builds a subtree below
+  the gate, but it does not count that subtree when it balances. A gated
+  register is therefore clocked later than a free one, by the gate's delay
+  and its subtree. After the clock tree stage of trial run T1 the free
+  registers' latency at the slow corner lay between 2.30 and 3.16 ns, the
+  gates' CLK pins between 2.19 and 2.83 ns and the gated registers between
+  2.77 and 4.09 ns. Setup is timed with that skew in every mode, and hold
+  repair at the fast corner, in func and again in shift and capture, covers
+  the paths from free into gated registers (575 hold buffers in T1, against
+  492 in release 1.3).
 * Scan. SCAN_EN opens every gate in shift, so the chains shift as before,
   and hold in shift is repaired in a flow step of its own. In capture
   SCAN_EN is 0, so a gated flip-flop captures only where its enable is true
@@ -159,8 +168,14 @@ below hold for every gate.
   (section 7), from a gate opened by the registered read flag. In every
   other cycle the hit flags mask them, so the 4-cycle latency and every
   port's data are unchanged. The SRAM's own clock must run in cycles when
-  that gate is closed, so the flow hangs each SRAM on the net that feeds the
-  gate of its output registers (scripts/clock_report.tcl checks it).
+  that gate is closed, so the flow hangs each SRAM, the epoch and profile
+  SRAMs included, on the net that feeds the gate of its output registers.
+  Its clock then comes with the gate's CLK pin, up to one subtree ahead of
+  its output registers, which only adds to the setup slack of edge 2. At
+  edge 1 the bank request register, itself gated, launches up to one
+  subtree late into the SRAM, where the address path has several ns to
+  spare. ``scripts/clock_report.tcl`` fails an SRAM behind a gate, and
+  ``scripts/check_latency.tcl`` times all four edges of every bank.
 
 2.2 Clock tree
 --------------
