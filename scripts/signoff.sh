@@ -73,6 +73,7 @@ step load-share   env LOAD_SHARE_OUTPUT=build/handoff/load_share.txt tests/load_
 step e3-test      tests/e3/e3_test.sh
 step e6-test      tests/e6/e6_test.sh
 step e6-scan      env CHANNEL_ODB=build/channel/6_final.odb tests/e6/e6_scan.sh
+step gating       tests/gating/prove.sh
 step power-breakdown python3 scripts/power_breakdown.py build/signoff/chip-full build/signoff/channel-full \
     build/handoff/power_breakdown.txt
 
@@ -93,6 +94,7 @@ step decap-cap-bad    tests/cases/decap_cap_bad.sh
 step decap-report-bad tests/cases/decap_report_bad.sh
 step power-breakdown-bad tests/cases/power_breakdown_bad.sh
 step stage-checksums-bad tests/cases/stage_checksums_bad.sh
+step gating-bad   tests/gating/prove_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then
