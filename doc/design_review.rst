@@ -135,11 +135,143 @@ test or run that covers it. Bench runs are named by their plusargs
        next pass, run without RST_N, corrected samples 0 to 255 by it
        (integration notes, erratum E3, listed since release 1.0).
      - medium
-     - Release 1.3: the pass start clears the ramp, by a metal-only change
-       on 44 spare cells of the channel (``eco/``). Release 1.2 parts keep
-       the RST_N workaround.
-     - ``test=e3`` (``eco/e3_test.sh``): a random ramp deposited in every
-       channel during a TEST_MODE interval, then a pass without RST_N; it
-       fails on release 1.2's RTL and passes on the patched copy.
-       ``eco/e3_scan.sh`` does the same with a real scan load on the gate
-       netlists of both releases.
+     - Release 1.3 cleared the ramp at the pass start by a metal-only change
+       on 44 spare cells of each channel. Release 1.4 carries the same clear
+       in the RTL. Earlier parts keep the RST_N workaround.
+     - ``tests/e3/e3_test.sh``: a random ramp deposited in every channel
+       during a TEST_MODE interval, then a pass without RST_N. It fails with
+       the clear taken out (sign-off fault ``e3_no_clear``).
+   * - E6
+     - A scan load or capture cycle could leave a channel's datapath clock
+       stopped part-way through a replay word. The next pass issued the
+       leftover groups after it had cleared the sums, and a channel that was
+       not enabled kept adding a valid group left in the last stage
+       (integration notes, erratum E6).
+     - medium
+     - Release 1.4: the pass start clears the group count and every valid
+       bit of the datapath, and the results add only while the channel
+       runs.
+     - ``tests/e6/e6_test.sh``: the stopped state deposited at a stated edge
+       of a TEST_MODE interval, then a pass without RST_N, against a pass
+       after reset. It fails with the fix taken out (fault ``e6_no_clear``).
+       ``tests/e6/e6_scan.sh`` loads the same state through the scan chain
+       of the routed channel netlist and fails on release 1.3's channel.
+       ``tests/e6/e6_pins_tb.sv`` reaches the state from the pins alone.
+
+2. Clock gating review
+======================
+
+The clock gating plan of release 1.4 (specification, sections 2.1 and 2.2)
+was reviewed by a reviewer who had no part in it and saw only the
+specification and the plan. The reviewer worked the cases below through the
+plan. The table gives each finding, the change made and the test or run
+that covers it. Runs S17 and S18 are the release run of the channel and the
+chip, and T1 is the trial run of the gated chip before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G1
+     - The plan said both that the tree builder balances each gate's
+       subtree and that gated registers are clocked later than free ones.
+       If gated registers are late, free-to-gated paths lose hold and
+       gated-to-free paths lose setup.
+     - high
+     - The plan now states what the tree builder does: it balances the
+       gate's CLK pin with the free registers and not the subtree below.
+       The skew is timed in every mode, and hold is repaired in func, shift
+       and capture.
+     - Clock tree stage of T1 (free 2.30 to 3.16 ns, gated 2.77 to 4.09 ns
+       at slow, 575 hold buffers). Sign-off timing of S18 in every mode and
+       corner, and the clock report's gate table.
+   * - G2
+     - An SRAM hung on the net that feeds its output registers' gate is
+       clocked with the gate's CLK pin, earlier than its registers. Edge 1
+       from the gated bank request register loses setup, and edge 2 hold
+       rests on the SRAM's clock to output.
+     - medium
+     - Kept, since the SRAM's clock must run while the gate is closed. The
+       plan gives the effect on edges 1 and 2, for the epoch and profile
+       SRAMs too.
+     - ``scripts/check_latency.tcl`` times the four edges of every bank in
+       S18. The clock report fails an SRAM behind a gate, and its failing
+       case hangs bank 0 behind a gate.
+   * - G3
+     - Nothing checked that a gate's enable covers every load. A missing
+       term passes the bench where the workload never needs it, and passes
+       equivalence and the capture check, which use the gated RTL.
+     - high
+     - A proof of each gated unit against its ungated 1.3 RTL.
+     - ``tests/gating/prove.sh``: 8 of 8 units equal to 1.3 by 4-induction
+       with scan_en at 0, and ``tests/gating/prove_bad.sh`` fails with one
+       term taken out of a bank's enable.
+   * - G4
+     - A random scan state seldom opens a gate with a decoded enable, such
+       as the estimator's configuration gate, so a capture with that gate
+       open may never be compared. The latch must also see a CLK low phase
+       after SCAN_EN falls.
+     - medium
+     - The capture bench lowers SCAN_EN with CLK low and keeps CLK low for
+       20 ns before the capture edge, so every latch takes its functional
+       enable. Per-gate counts of open captures are not reported, since the
+       capture bench is locked.
+     - Capture check of S18 (every scan flop, gated ones included).
+       Decoded-enable gates are covered by the gating proof and by sign-off
+       gate simulation. Listed as open in runs/012.
+   * - G5
+     - Hold in capture into gated groups from the tck and sclk domains,
+       which run on clk through the root muxes in the test modes.
+     - medium
+     - Hold is repaired in shift and in capture, each in a flow step of its
+       own.
+     - Sign-off timing of S18 in capture at the fast corner.
+   * - G6
+     - Combinational enables from distant units (request inputs of the
+       crossbar) must meet setup at a gate whose CLK pin is early.
+     - medium
+     - Timed as the gate's setup check. The clock report gives each gate's
+       enable slack.
+     - Clock report of S18. The worst enable slack at the clock tree stage
+       of T1 was +1.51 ns (u_seq.u_gate_estimate).
+   * - G7
+     - The channel's datapath gate opens one cycle after its enable
+       register, so a clear on the pass start is lost if no datapath edge
+       sees it. A scan load can also leave gated top registers at values
+       that only a reset clears.
+     - medium
+     - The first datapath edge of a pass sees pass_load (checked in the E6
+       bench). The host programs the registers again after any test.
+     - ``tests/e6/e6_test.sh`` and ``tests/e3/e3_test.sh``. Integration
+       notes, section 7.
+   * - G8
+     - The saving estimate averages over every flip-flop and the whole
+       tree, and leaves out the gates' own power.
+     - low
+     - The plan calls it an upper estimate, and the figure quoted is the
+       sign-off power of S18.
+     - Sign-off power of S18 and ``scripts/power_breakdown.py``.
+   * - G9
+     - SCAN_EN reaches the SCE pins untimed and could give a runt clock
+       pulse if it changed near a CLK edge.
+     - low
+     - SCAN_EN changes only with CLK low and settled, by the tester's
+       waveform (test specification, section 3).
+     - The capture bench's waveform.
+   * - G10
+     - Reset release reaches gated registers later than free ones.
+     - low
+     - Recovery and removal are timed to every register.
+     - Sign-off timing of S18 (asynchronous group).
+   * - G11
+     - Nothing checked that no gate drives another gate, an SRAM or a
+       channel.
+     - low
+     - The clock report fails a gate clocked through another gate and an
+       SRAM clocked through a gate.
+     - Clock report of S18 and its failing case.

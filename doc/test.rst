@@ -204,3 +204,51 @@ setup, shift and capture         +0.404 ns at the slow corner
 hold, shift                      +0.024 ns at the fast corner
 hold, capture                    +0.024 ns at the fast corner
 ================================ ===========================================
+
+9. Clock gates in the test modes
+================================
+
+Release 1.4 adds 37 clock gates in the chip's own area (specification,
+section 2.1), each an sg13g2_slgcp_1 whose SCE pin is SCAN_EN. In shift every
+gate is open, so every gated flop shifts on each CLK edge as a free one does.
+In capture SCAN_EN is low, and a gated flop captures only if its enable,
+which comes from scan-loaded flops, is true in the capture cycle. SCAN_EN
+must fall while CLK is low and stay low for at least 20 ns before the
+capture edge, so that each gate's latch takes its functional enable. The
+capture check simulates the gates from their cell function and compares
+every scan flop, gated ones included, with the RTL clocked once from the
+same state.
+
+``tests/gating/prove.sh`` proves that each of the eight units that gained
+gates equals its ungated release 1.3 RTL at every output and in every cycle
+from reset, with SCAN_EN at 0, by 4-induction in SymbiYosys. Each gate is
+modelled by its latch and AND function and converted to an enable flop by
+Yosys (formalff -declockgate), which holds when the enable meets the latch's
+setup. ``tests/gating/prove_bad.sh`` shows the proof failing when one term
+is taken out of a bank's enable.
+
+10. Errata tests
+================
+
+The errata fixed in release 1.4 have tests of their own, outside the locked
+testbench. Each fails on release 1.3's RTL, and sign-off runs it once more
+with the fix taken out as a fault of signoff/channel.toml.
+
+=========================== =====================================================
+test                        run
+=========================== =====================================================
+``tests/e3/e3_test.sh``     a random profile ramp deposited in every channel
+                            during a TEST_MODE interval, then a pass without RST_N
+                            against the model (fault ``e3_no_clear``)
+``tests/e6/e6_test.sh``     a channel's datapath deposited mid-word, with running
+                            0, group 3 and every valid bit set, with CLK low after
+                            edge 1,143 of a TEST_MODE interval, then a pass without
+                            RST_N against a pass after reset, and the same with
+                            the channel not enabled (fault ``e6_no_clear``)
+``tests/e6/e6_scan.sh``     the same stopped state shifted in through the routed
+                            channel netlist's chain (1,140 flops), then the passes
+                            above
+``tests/e6/e6_pins_tb.sv``  the stopped state reached from the channel's pins,
+                            with SCAN_EN holding the datapath gate open for eight
+                            edges while words are on the replay bus
+=========================== =====================================================

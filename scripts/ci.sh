@@ -59,6 +59,14 @@ step spare-list     env CHIP_ODB=build/chip/3_place.odb openroad -python -no_ini
 step spare-list-bad env CHIP_ODB=build/chip/3_place.odb SPARE_LIST_BAD_WORK=build/ci/spare_list_bad \
     openroad -python -no_init -no_splash -exit tests/cases/spare_list_bad.py
 
+# Errata tests, the clock gate proof and the register load shares on the RTL
+step e3-test         tests/e3/e3_test.sh
+step e6-test         tests/e6/e6_test.sh
+step gating          tests/gating/prove.sh
+step gating-bad      tests/gating/prove_bad.sh
+step load-share      env LOAD_SHARE_OUTPUT=build/ci/load_share.txt tests/load_share/run.sh
+step stage-checksums-bad tests/cases/stage_checksums_bad.sh
+
 # Decap capacitance, generated again against the committed table
 step decap-cap     "$PYTHON_EXE" scripts/decap_cap.py --out build/ci/decap_cells.txt
 step decap-table   diff <(grep -v '^#' doc/decap_cells.txt) <(grep -v '^#' build/ci/decap_cells.txt)
