@@ -166,7 +166,7 @@ was reviewed by a reviewer who had no part in it and saw only the
 specification and the plan. The reviewer worked the cases below through the
 plan. The table gives each finding, the change made and the test or run
 that covers it. Runs S17 and S18 are the release run of the channel and the
-chip, and T1 is the trial run of the gated chip before it.
+chip, and T4 is the trial run of the gated chip before it.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ chip, and T1 is the trial run of the gated chip before it.
        gate's CLK pin with the free registers and not the subtree below.
        The skew is timed in every mode, and hold is repaired in func, shift
        and capture.
-     - Clock tree stage of T1 (free 2.30 to 3.16 ns, gated 2.77 to 4.09 ns
+     - Clock tree stage of T4 (free 2.30 to 3.16 ns, gated 2.77 to 4.09 ns
        at slow, 575 hold buffers). Sign-off timing of S18 in every mode and
        corner, and the clock report's gate table.
    * - G2
@@ -238,7 +238,7 @@ chip, and T1 is the trial run of the gated chip before it.
      - Timed as the gate's setup check. The clock report gives each gate's
        enable slack.
      - Clock report of S18. The worst enable slack at the clock tree stage
-       of T1 was +1.51 ns (u_seq.u_gate_estimate).
+       of T4 was +1.51 ns (u_seq.u_gate_estimate).
    * - G7
      - The channel's datapath gate opens one cycle after its enable
        register, so a clear on the pass start is lost if no datapath edge

@@ -147,12 +147,12 @@ below hold for every gate.
   clk tree, balanced with the free registers, and builds a subtree below
   the gate, but it does not count that subtree when it balances. A gated
   register is therefore clocked later than a free one, by the gate's delay
-  and its subtree. After the clock tree stage of trial run T1 the free
+  and its subtree. After the clock tree stage of trial run T4 the free
   registers' latency at the slow corner lay between 2.30 and 3.16 ns, the
   gates' CLK pins between 2.19 and 2.83 ns and the gated registers between
   2.77 and 4.09 ns. Setup is timed with that skew in every mode, and hold
   repair at the fast corner, in func and again in shift and capture, covers
-  the paths from free into gated registers (575 hold buffers in T1, against
+  the paths from free into gated registers (575 hold buffers in T4, against
   492 in release 1.3).
 * Scan. SCAN_EN opens every gate in shift, so the chains shift as before,
   and hold in shift is repaired in a flow step of its own. In capture
