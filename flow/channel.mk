@@ -105,6 +105,8 @@ export GROUTE_REPAIR       := 0
 export ECO_ROUNDS          := 2
 export ECO_SETUP_MARGIN    := 0.03
 export ECO_HOLD_MARGIN     := 0.03
+# Setup slack an endpoint keeps for a delay cell ahead of it (dlygate4sd3_1)
+export ECO_MEND_SETUP      := 1.0
 export CLOCK_SINK_REACH    := 300
 export CELL_GDS            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 

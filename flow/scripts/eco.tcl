@@ -157,6 +157,43 @@ proc drive_electrical_violators { buffer } {
   puts "Buffers for electrical misses: $inserted"
 }
 
+# Hold endpoints that repair left
+# repair_timing -hold can leave a few endpoints in every round (RSZ-0064),
+# as at the channels' replay inputs behind a strong electrical buffer in
+# trial T4. Each endpoint still under the hold margin whose setup slack
+# exceeds the given reserve gets a delay cell directly ahead of it.
+proc mend_hold_endpoints { cell reserve } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $::env(ECO_HOLD_MARGIN)
+  set mended 0
+  set index 0
+  # Path objects do not outlive the next timing query, so the pins are
+  # taken first.
+  set pins [lmap path [sta::find_timing_paths -path_delay min -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $margin] { $path pin }]
+  foreach pin $pins {
+    if { [get_property $pin direction] ne "input" || [get_property $pin slack_min] >= $margin } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup < $reserve } {
+      puts "Hold endpoint [get_full_name $pin] kept: setup slack $setup ns"
+      continue
+    }
+    while { [$block findInst eco_hold_$index] ne "NULL" } {
+      incr index
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr mended
+  }
+  puts "Delay cells at hold endpoints: $mended"
+}
+
 # ============================================================================
 # Check
 # ============================================================================
@@ -239,6 +276,7 @@ if { $step in {repair test} } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+  mend_hold_endpoints sg13g2_dlygate4sd3_1 $::env(ECO_MEND_SETUP)
 
   # Only new and resized cells move in legalizing
   set locked {}
