@@ -92,12 +92,10 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS counts as
   signed off. Its configurations are `signoff/chip.toml` and
-  `signoff/channel.toml`, and `signoff/chip_eco.toml` and
-  `signoff/channel_eco.toml` for the E3 fix, which include the
-  specification's locked limits.
+  `signoff/channel.toml`, which include the specification's locked limits.
   Misses stand in `signoff/pending`.
-- Yosys (with read_slang), OpenROAD with OpenSTA (`sta`), Verilator, Icarus
-  Verilog, KLayout with its Python module (`$PYTHON_EXE`), ngspice, GNU make
+- Yosys (with read_slang), SymbiYosys with Yices, OpenROAD with OpenSTA
+  (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), ngspice, GNU make
   and Python 3.
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the flow platform views
   in `$FLOW_HOME/platforms/ihp-sg13g2`, both read in place.
@@ -106,16 +104,12 @@ The project needs these installed tools:
 
 | command | does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the channel to its routed views and the chip through placement, `signoff --early` at both levels, floorplan check, scan shift simulation, four-state reset check, spare listing and the decap capacitance table, each with its failing case |
-| `make signoff` | both levels to GDS, the hand-off release, a whole recorded `signoff run` of each level, and every project check with its failing case; then the E3 fix on that layout, its views, sign-off of both fixed levels and the project checks on them (scripts/signoff.sh) |
+| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the channel to its routed views and the chip through placement, `signoff --early` at both levels, floorplan check, scan shift simulation, four-state reset check, spare listing, the errata tests, the clock gate proof, the load shares and the decap capacitance table, each check with its failing case |
+| `make signoff` | both levels to GDS, the hand-off release, a whole recorded `signoff run` of each level, and every project check with its failing case (scripts/signoff.sh) |
 | `make release` | the hand-off folder build/release with its MANIFEST.txt (scripts/release.sh; `scripts/release.sh --check` verifies it) |
 | `make channel` | the channel to its routed, filled GDS and its timing views (one corner a session) |
 | `make chip` | the channel, then the chip through placement and its picture |
 | `make chip-final` | both levels to GDS |
-| `make eco-source`, `make channel-eco-synth` | the source copy with the E3 patches of eco/ applied, and its channel synthesis |
-| `make channel-eco channel-eco-gds channel-eco-views` | the E3 fix on the routed channel in build/channel, its GDS and its views |
-| `make channel-eco-xor`, `make chip-eco`, `make chip-eco-xor`, `make release-eco` | base-layer XOR against the release, the chip GDS with the fixed channel, and the hand-off folder build/release-eco |
-| `eco/e3_test.sh fixed` or `release` | the E3 bench run on the patched copy, or with the RTL fix taken out |
 
 Builds go to `build/`, one folder a level, with a database after each
 stage: synthesis, floorplan, scan, power grid, placement, clock tree,
@@ -136,6 +130,12 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/pad_list.py | the QFN-48 pad list from the routed layout against the package order |
 | scripts/spare_list.py | spare groups of both levels by region: inputs tied in the group, outputs open, supplies, fixed and dont_touch, every row site within 150 um |
 | scripts/decap_cap.py, scripts/decap_report.py | decap cell capacitance in ngspice (doc/decap_cells.txt), and decap count and capacitance of a database |
+| scripts/clock_report.tcl | clock latency at ports, channels and SRAMs, every SRAM on its output registers' branch and never behind a gate, every clock gate with its registers, skew and enable slack, no gate in series |
+| tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
+| tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
+| scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
+| tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
+| scripts/stage_checksums.py | stage outputs of two builds compared by checksum |
 
 scripts/keepout.py, scripts/scan_list.py, scripts/bond_diagram.py,
 scripts/congestion_map.py and scripts/path_excerpts.py write the keep-out
@@ -154,7 +154,9 @@ map and the worst sign-off paths of each level.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/decap_cells.txt | decap cell capacitance at three corners, generated by scripts/decap_cap.py |
 | runs/README.rst | table of runs and their records |
-| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of S13 and S14, and with the E3 fix (`*_eco.txt`) of S15 and S16, generated |
+| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of the release run, generated |
+| runs/power_breakdown_*.txt, runs/load_share_*.txt | power by group and unit, and register load shares, of releases 1.3 and 1.4, generated |
+| runs/stage_checksums.txt | checksums of every stage output of the two release builds, generated |
 | runs/clock_bank0.txt | bank 0's clock tree of S9 (release 1.1), generated |
 | CHANGES.md | release notes |
 
