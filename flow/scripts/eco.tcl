@@ -157,11 +157,12 @@ proc drive_electrical_violators { buffer } {
   puts "Buffers for electrical misses: $inserted"
 }
 
-# Hold endpoints that repair left
-# repair_timing -hold can leave a few endpoints in every round (RSZ-0064),
-# as at the channels' replay inputs behind a strong electrical buffer in
-# trial T4. Each endpoint still under the hold margin whose setup slack
-# exceeds the given reserve gets a delay cell directly ahead of it.
+# Hold endpoints on the extracted parasitics
+# repair_timing -hold judges its new nets by estimates and can leave a few
+# endpoints in every round (RSZ-0064), as at the channels' replay inputs in
+# trial T4 and at the crossbar's request flags in the 1.4 release run. Each
+# endpoint under the hold margin whose setup slack exceeds the given reserve
+# gets a delay cell directly ahead of it.
 proc mend_hold_endpoints { cell reserve } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -273,10 +274,18 @@ if { $step in {repair test} } {
   if { $step eq "repair" } {
     drive_electrical_violators sg13g2_buf_8
     buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+    # Rebuffering on the incremental global routes can stop with RSZ-0074
+    # (no tree from the routes), as in round 3 of the 1.4 release run. The
+    # repair is then tried again with sizing and pin swaps alone.
+    if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp } error] } {
+      puts "Setup repair stopped ($error), repeated without buffering"
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffering \
+        -skip_gate_cloning
+    }
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+  # Delay cells go in first, while every net still has extracted parasitics
   mend_hold_endpoints sg13g2_dlygate4sd3_1 $::env(ECO_MEND_SETUP)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
   # Only new and resized cells move in legalizing
   set locked {}
