@@ -2,13 +2,34 @@
 
 Each release is named by its commit. The repository carries no tags.
 
-## Since 1.3
+## 1.4 (in progress)
 
-- The chip's clock tree stage orders each SRAM's output registers, and the
-  leaf nets that tie, by name instead of by object address (c8391cd), so
-  that the stage writes the same database in every session. The chip's
-  layout of a run at this commit differs from 1.2's and has not been signed
-  off yet.
+Release 1.4 is the power recovery respin: the same function, pads, outline,
+floorplan, power grid, spare cells and decap, with clock gating and smaller
+clock tree leaves, and with errata E3 and E6 fixed in the RTL. Its record is
+runs/012-release-1.4.rst. It is not signed off yet (see the README's status).
+
+- 37 clock gates (obb_clock_gate, sg13g2_slgcp_1 with SCAN_EN as test
+  enable) hold 2,035 of the chip's 3,075 flip-flops, each opened by exactly
+  the condition under which its registers load. tests/gating/prove.sh proves
+  every gated unit equal to its ungated 1.3 RTL.
+- Clock tree leaves are sg13g2_buf_4 instead of sg13g2_buf_8 at both levels.
+- Each SRAM hangs on the net that feeds its output registers' gate, so its
+  clock runs while the gate is closed.
+- Erratum E3: the start of a pass clears the profile ramp, now in the RTL.
+- Erratum E6: the start of a pass clears each channel's group count and
+  datapath valid bits, and results add only while the channel runs. Parts
+  of 1.3 and earlier keep the RST_N workaround.
+- The E3 metal-only fix of 1.3 (eco/, signoff/*_eco.toml, views/channel-eco)
+  is no longer in the tree. Release 1.3 is built from commit 8341a75.
+- The chip's clock tree stage orders each SRAM's output registers by name
+  (c8391cd), and two builds from empty at one commit give equal databases.
+- ECO rounds put a delay cell ahead of any hold endpoint that repair leaves,
+  and repeat a setup repair that stops on the incremental routes without
+  buffering.
+- New project checks: scripts/power_breakdown.py, tests/load_share/run.sh,
+  scripts/stage_checksums.py, tests/e3, tests/e6 and tests/gating, each with
+  its failing case, and the clock report's gate table.
 
 ## 1.3
 
