@@ -186,297 +186,297 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10615}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10851}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10616}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10852}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10617}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10853}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10618}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10854}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10619}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10855}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10620}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10856}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10621}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10857}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10622}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10858}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10623}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10859}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10624}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10860}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10625}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10861}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10626}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10862}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10627}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10863}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10628}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10864}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10629}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10865}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10630}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10866}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10631}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10867}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10632}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10868}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10633}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10869}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10634}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10870}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10635}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10871}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10636}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10872}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10637}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10873}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10638}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10874}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10639}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10875}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10640}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10876}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10641}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10877}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10642}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10878}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10643}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10879}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10644}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10880}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10645}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10881}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10646}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10882}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10647}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10883}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10648}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10884}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10649}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10885}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10650}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10886}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10651}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10887}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10652}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10888}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10653}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10889}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10654}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10890}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10655}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10891}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10656}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10892}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10657}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10893}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10658}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10894}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10659}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10895}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10660}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10896}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10661}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10897}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10662}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10898}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10663}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10899}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10664}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10900}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10665}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10901}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10666}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10902}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10667}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10903}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10668}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10904}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10669}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10905}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10670}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10906}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10671}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10907}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10672}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10908}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10673}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10909}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10674}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10910}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10675}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10911}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10676}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10912}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10677}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10913}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10678}]]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10914}]]\
     -to [get_clocks {tck}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10685}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10921}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10686}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10922}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10687}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10923}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10688}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10924}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10689}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10925}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10690}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10926}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10691}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10927}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10692}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10928}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10693}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10929}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10694}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10930}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10695}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10931}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10696}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10932}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10697}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10933}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10698}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10934}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10699}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10935}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10700}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10936}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10701}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10937}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10702}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10938}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10703}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10939}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10704}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10940}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10705}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10941}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10706}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10942}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10707}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10943}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10708}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10944}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10709}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10945}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10710}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10946}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10711}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10947}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10712}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10948}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10713}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10949}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10714}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10950}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10715}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10951}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10716}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10952}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10717}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10953}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10718}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10954}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10719}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10955}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10720}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10956}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10721}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10957}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10722}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10958}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10723}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10959}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10724}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10960}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10725}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10961}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10726}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10962}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10727}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10963}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10728}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10964}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10729}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10965}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10730}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10966}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10731}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10967}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10732}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10968}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10733}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10969}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10734}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10970}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10735}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10971}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10736}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10972}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10737}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10973}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10738}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10974}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10739}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10975}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10740}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10976}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10741}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10977}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10742}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10978}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10743}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10979}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10744}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10980}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10745}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10981}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10746}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10982}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10747}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10983}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10748}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10984}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10749}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10985}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10750}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10986}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10751}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10987}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10752}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10988}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10753}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10989}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10754}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10990}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10755}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10991}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10756}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10992}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10757}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10993}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10758}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10994}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10759}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10995}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10760}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10996}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10761}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10997}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10762}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10998}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10763}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10999}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10764}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_11000}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10765}]]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_11001}]]\
     -to [get_clocks {clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
@@ -3582,133 +3582,133 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_xbar.u_bank7.req_wen_reg/SCD}]] 7.0000
 set_false_path -hold\
     -from [list [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10615}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10851}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10616}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10852}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10617}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10853}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10618}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10854}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10619}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10855}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10620}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10856}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10621}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10857}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10622}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10858}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10623}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10859}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10624}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10860}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10625}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10861}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10626}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10862}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10627}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10863}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10628}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10864}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10629}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10865}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10630}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10866}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10631}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10867}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10632}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10868}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10633}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10869}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10634}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10870}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10635}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10871}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10636}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10872}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10637}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10873}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10638}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10874}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10639}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10875}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10640}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10876}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10641}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10877}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10642}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10878}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10643}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10879}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10644}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10880}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10645}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10881}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10646}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10882}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10647}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10883}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10648}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10884}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10649}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10885}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10650}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10886}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10651}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10887}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10652}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10888}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10653}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10889}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10654}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10890}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10655}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10891}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10656}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10892}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10657}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10893}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10658}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10894}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10659}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10895}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10660}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10896}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10661}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10897}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10662}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10898}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10663}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10899}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10664}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10900}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10665}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10901}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10666}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10902}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10667}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10903}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10668}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10904}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10669}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10905}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10670}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10906}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10671}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10907}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10672}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10908}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10673}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10909}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10674}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10910}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10675}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10911}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10676}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10912}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10677}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10913}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10678}]]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10914}]]\
     -to [get_clocks {tck}]
 set_false_path -hold\
     -from [list [get_cells {u_core.u_capture.slot0[0]_reg}]\
@@ -3840,167 +3840,167 @@ set_false_path -hold\
            [get_cells {u_core.u_capture.slot1[8]_reg}]\
            [get_cells {u_core.u_capture.slot1[9]_reg}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10685}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10921}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10686}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10922}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10687}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10923}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10688}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10924}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10689}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10925}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10690}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10926}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10691}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10927}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10692}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10928}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10693}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10929}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10694}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10930}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10695}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10931}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10696}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10932}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10697}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10933}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10698}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10934}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10699}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10935}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10700}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10936}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10701}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10937}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10702}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10938}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10703}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10939}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10704}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10940}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10705}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10941}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10706}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10942}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10707}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10943}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10708}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10944}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10709}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10945}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10710}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10946}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10711}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10947}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10712}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10948}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10713}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10949}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10714}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10950}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10715}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10951}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10716}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10952}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10717}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10953}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10718}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10954}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10719}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10955}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10720}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10956}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10721}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10957}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10722}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10958}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10723}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10959}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10724}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10960}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10725}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10961}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10726}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10962}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10727}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10963}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10728}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10964}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10729}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10965}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10730}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10966}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10731}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10967}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10732}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10968}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10733}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10969}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10734}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10970}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10735}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10971}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10736}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10972}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10737}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10973}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10738}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10974}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10739}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10975}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10740}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10976}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10741}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10977}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10742}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10978}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10743}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10979}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10744}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10980}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10745}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10981}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10746}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10982}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10747}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10983}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10748}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10984}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10749}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10985}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10750}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10986}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10751}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10987}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10752}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10988}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10753}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10989}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10754}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10990}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10755}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10991}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10756}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10992}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10757}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10993}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10758}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10994}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10759}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10995}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10760}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10996}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10761}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10997}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10762}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10998}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10763}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10999}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10764}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_11000}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10765}]]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_11001}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [get_clocks {clk}]\
