@@ -75,12 +75,92 @@ database. No stage before the ECO reads a file that changed between the two
 commits, so every stage up to 5_route is what an empty build at 304f651
 gives.
 
-RESULTS
+The channel's ECO stage ran again at 304f651 and wrote the same database,
+GDS and views as at 622a60e (checksums equal to those of the channel built
+at ae5e4ad in the working build, whose views are committed).
+
+3.1 Channel (S17)
+-----------------
+
+S17's whole ``signoff run`` gave SIGNOFF FAIL, 28 passed, on ``rebuilt``
+alone: the committed constraint views were 1.3's, and their port delays
+name a clock pin of a register by its place in the layout
+(``-reference_pin``), which moved. Commit befd353 commits the built ones,
+and the channel's whole sign-off ran again on the same layout at that
+commit (CHANNEL_RERUN).
+
+======================================== ============ ============
+figure (sign-off)                        1.2 (S13)    1.4 (S17)
+======================================== ============ ============
+power, workload, typ                     3.815 mW     3.452 mW
+  clock network                          1.587 mW     1.237 mW
+  registers                              2.110 mW     2.095 mW
+  combinational                          0.117 mW     0.119 mW
+setup slack, slow                        +0.106 ns    +0.101 ns
+hold slack, fast                         +0.094 ns    +0.058 ns
+clock slew                               41.3 ps      79.3 ps
+clock latency / skew                     1.361/0.162  1.403/0.199 ns
+cell area                                168,130 um2  168,153 um2
+synthesized cells                        8,304        8,513
+wire length                              0.416 m      0.434 m
+IR drop                                  0.056%       0.047%
+======================================== ============ ============
+
+Release 1.3's fixed channel (S15) had 3.819 mW, setup +0.037 ns, 8,487
+synthesized cells and 0.429 m of wire, and otherwise S13's figures. The
+channel's power falls by 0.36 to 0.37 mW, almost all of it in the
+clock tree's sg13g2_buf_4 leaves. Its registers already sat behind the
+datapath gate. Setup gives up 0.005 ns against 1.2 and gains 0.064 ns
+against 1.3's metal fix. Mutants, coverage, gatesim, equiv, DRC, LVS and
+the two faults ``e3_no_clear`` and ``e6_no_clear`` pass.
+
+3.2 Chip (S18)
+--------------
+
+The chip met setup at +0.369 ns and hold at +0.074 ns after the clock tree
+(flow estimate). Routed and extracted, setup was -1.182 ns and hold
+-0.045 ns, from long reset and scan nets over their slew limit, as in T4.
+The ECO rounds gave:
+
+========== ========= ========= ===================================================
+check      setup     hold      repair that followed
+========== ========= ========= ===================================================
+routed     -1.182    -0.045    103 strong drivers, 2 clock buffers, 26 hold buffers
+round 1    -0.217    -0.050    7 strong drivers, 9 hold buffers
+round 2    -0.229    -0.057    setup repair stopped with RSZ-0074 (no tree from the
+                               global routes for _10562_/Y), database of round 2 kept
+shift      --        -0.057    16 hold buffers
+capture    --        -0.012    hold repair in capture
+========== ========= ========= ===================================================
+
+The flow's final report gives setup -0.229 ns and hold +0.040 ns. The
+setup miss is two endpoints of the estimator's carrier NCO,
+``u_carrier.phase_hi[95]`` and its neighbour, free registers whose 6.2 ns
+adder chain runs through an sg13g2_a22oi_1 at 0.95 ns on a long wire. The
+delay cells of 304f651 were placed after hold repair and found no endpoint
+left by the estimate, while the extraction still showed 5.
+
+T5 ran S18's ECO stage again from its routed database with the work tree of
+21db485, which puts the delay cells in first and repeats a stopped setup
+repair without buffering. Round 1 placed 8 delay cells and its check gave
+setup -0.203 ns and hold -0.061 ns, and round 2 placed 5 more. T5 was
+stopped before its third check to leave the cores to S18's sign-off.
+
+CHIP_RESULTS
 
 4. Repeatability
 ================
 
-REPEAT
+The release run's build (``/var/cache/organdyne-fin-a``) and build B
+(``/var/cache/organdyne-fin-b``) ran side by side from empty build folders at
+the same commits and six flow threads, as described in section 3.
+``scripts/stage_checksums.py`` compares every stage output of both levels,
+the GDS streams without their write times and the SPEF files without their
+date line (``runs/stage_checksums.txt``): 35 of 35 files are equal, from
+synthesis to the chip's GDS. The SRAM clock leaf order of c8391cd holds, and
+no stage of 1.4 depends on a session's memory layout.
+
+Build B's flow took 15,085 s of wall time beside the release run.
 
 5. Open
 =======

@@ -21,22 +21,24 @@ the north strip and the empty north-east keep-out.
 Releases are named by their commit, since the repository carries no tags.
 Release 1.0 is commit 95e0ecf and release 1.1 is commit 6459bc6. Releases
 1.2 and 1.3 are both commit 8341a75: its `make signoff`, from an empty build
-in a fresh clone (runs S13 to S16, 228 minutes, record
-runs/011-release-1.3.rst), builds release 1.2 and the metal-only fix of
-erratum E3 on it (1.3), and gave these verdicts:
+in a fresh clone (runs S13 to S16, record runs/011-release-1.3.rst), builds
+release 1.2 and the metal-only fix of erratum E3 on it (1.3). The E3 fix now
+lives in the RTL, so 1.3 is built only from 8341a75.
+
+Release 1.4, the power recovery respin with clock gating and errata E3 and
+E6 fixed in the RTL, is in progress (record runs/012-release-1.4.rst). Its
+release run S17 and S18 built both levels from an empty build at 622a60e
+through detailed route and finished from its own routed database at
+304f651:
 
 | release | level | verdict | open |
 |---|---|---|---|
 | 1.2 | channel | **SIGNOFF PASS** (S13) | none |
 | 1.2 | chip | SIGNOFF OPEN (S14), not signed off | TDO pad load; routing layer (tool) |
 | 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
-| 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool: sign-off declines to compare the unchanged chip database with itself) |
-
-Every project check of that run passes, on both releases' layouts, with
-flat timing in every mode and corner. The chip's database of that commit
-does not rebuild byte for byte: the clock tree stage picked SRAM clock
-leaves in memory-address order. Commit c8391cd fixes it, and its run from
-empty is still to be made (open items).
+| 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
+| 1.4 | channel | CHANNEL_VERDICT | CHANNEL_OPEN |
+| 1.4 | chip | CHIP_VERDICT | CHIP_OPEN |
 
 ## RTL freeze
 
