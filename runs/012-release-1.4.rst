@@ -87,7 +87,7 @@ alone: the committed constraint views were 1.3's, and their port delays
 name a clock pin of a register by its place in the layout
 (``-reference_pin``), which moved. Commit befd353 commits the built ones,
 and the channel's whole sign-off ran again on the same layout at that
-commit (CHANNEL_RERUN).
+commit (run S17R): SIGNOFF PASS, 29 passed, with ``rebuilt`` at 7 of 7.
 
 ======================================== ============ ============
 figure (sign-off)                        1.2 (S13)    1.4 (S17)

@@ -348,6 +348,42 @@ folder.
      - 0 global
      - 0 (deck)
      - 416,218
+   * - T4
+     - chip
+     - gated, ECO round 2
+     - +0.243
+     - --
+     - -0.116 fast
+     - --
+     - 0 (router)
+     - --
+   * - S17
+     - channel
+     - 1.4, sign-off
+     - +0.101
+     - 0.000
+     - +0.058 fast
+     - 0 global
+     - 0 (deck)
+     - 168,153
+   * - S18
+     - chip
+     - 1.4, routed
+     - -0.229
+     - S18_TNS
+     - +0.040 fast
+     - 0 global
+     - S18_DRC
+     - S18_AREA
+   * - T5
+     - chip
+     - S18 ECO again, round 1
+     - -0.203
+     - --
+     - -0.061 fast
+     - --
+     - --
+     - --
 
 Records:
 
@@ -371,6 +407,8 @@ Records:
   release 1.2, and S12, a trial of the E3 fix on S10's channel.
 * 011-release-1.3.rst: S13 to S16, the run for releases 1.2 and 1.3 with the
   E3 fix, its spares, E3 runs and base-layer XOR.
+* 012-release-1.4.rst: T4, S17, S18 and T5, the power recovery respin with
+  clock gating, errata E3 and E6 in the RTL, and the two builds' checksums.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -383,7 +421,11 @@ S11 at 6451dbd from an empty build in 209 minutes. S12 is the E3 fix made on
 a copy of S10's channel in the working build at 23af0ff, with its own
 sign-off configuration. S13 to S16 ran together at 8341a75 from an empty
 build in 228 minutes: S13 and S14 are release 1.2's channel and chip, S15
-the E3 fix on S13's channel and S16 the chip with it. From R2
+the E3 fix on S13's channel and S16 the chip with it. T4 ran at b5c392a in an own build,
+from synthesis, with release 1.3's channel views. S17 and S18 ran at
+622a60e from an empty build through detailed route and went on at 304f651
+from their own routed databases (run 012), and T5 is S18's ECO stage again
+at 21db485. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).

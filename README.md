@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S14)](runs/chip_final.png)
+![Routed chip (run S18)](runs/chip_final.png)
 
-The picture shows the routed chip of run S14 with its seal ring (fill left
+The picture shows the routed chip of run S18 (release 1.4) with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -37,7 +37,7 @@ through detailed route and finished from its own routed database at
 | 1.2 | chip | SIGNOFF OPEN (S14), not signed off | TDO pad load; routing layer (tool) |
 | 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
 | 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
-| 1.4 | channel | CHANNEL_VERDICT | CHANNEL_OPEN |
+| 1.4 | channel | **SIGNOFF PASS** (S17R, 29 passed) | none; S17 itself failed only `rebuilt` on 1.3's constraint views (befd353 commits the built ones) |
 | 1.4 | chip | CHIP_VERDICT | CHIP_OPEN |
 
 ## RTL freeze
@@ -54,36 +54,29 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S13 is the channel's and S14 the chip's whole `signoff run`
-in the `make signoff` at 8341a75, S15 and S16 the same with the E3 fix, and
-the project checks ran on their layouts in the same run.
+runs/README.rst. S17 is the channel's and S18 the chip's release 1.4 run
+(section Status), S17R the channel's sign-off again on the same layout with
+its constraint views committed, and the project checks ran on their layouts
+in the same run. Release 1.3's figures (S13 to S16) are in
+runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles, with and without the E3 fix | bench `test=workload`, S14, S16 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S14, S16 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms excluded) | S13, S14 |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | S13, S14 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.106 ns setup (slow), +0.094 ns hold (fast); with the E3 fix +0.037 ns and +0.094 ns | S13, S15 |
-| chip setup, every mode, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | func +0.340 ns, shift and capture +0.631 ns | S14 |
-| chip hold, every mode and corner | slack >= 0 | +0.022 ns (fast, capture), +0.031 ns in func | S14 |
-| flat timing through the channel netlists | slack >= 0 | met in every mode and corner; func at slow +0.307 ns setup (+0.037 ns with the E3 fix), shift and capture at fast +0.021 ns hold | scripts/flat_timing.sh on S14, S16 |
-| power, sign-off workload at 140 MHz | reported | chip 45.57 mW with four channels of 3.81 mW each | S14, S13 |
-| static IR drop | 2% chip, 1% channel, 3% together | chip 0.47%, channel 0.056%; at most 0.27% together at the channel pins | S14, S13, scripts/check_power.py |
-| supply rings and pad connections | within the technology LEF's DC limits | worst of every supply segment 0.367 of the limit | scripts/check_power.py on S14 |
-| 4-cycle read latency in sign-off timing | every stage single-cycle with slack >= 0 | every stage of every bank met | scripts/check_latency.tcl on S14, S16 |
-| SRAM clock pins on their output registers' branch | one branch | all ten SRAMs on their branch at slow and fast | scripts/clock_report.tcl on S14, S16 |
-| scan | four chains, 25 MHz | four chains of 1,908 to 1,909 flops, each starting at its channel block, with a lockup latch ahead of the TAP's falling-edge flops; shift checked, and capture compares all 7,635 flops | scripts/scan_shift.sh and scripts/scan_capture.sh on S14, S16 |
-| spare cells | not specified | 8 groups (152 cells) in each channel, 80 groups (1,520 cells) at the chip, every row site within 141 um of a group; the E3 fix uses 44 in each channel | scripts/spare_list.py on S13, S14, S15 |
-| decap | not specified | 0.132 nF in each channel, 2.866 nF at the chip | scripts/decap_report.py on S13, S14 |
-| starting utilization | 53% | 52.9% | floorplan check on S14 |
-| north-east keep-out | empty | empty of cells and wires, hard blockage on every layer | floorplan check on S14 |
-| DRC and LVS | clean, no waiver | clean at both levels, with and without the E3 fix | S13 to S16 |
-| electrical (slew, load, fanout) | within Liberty and SDC limits | channel met; chip met but for TDO's pad pin, 10.25 pF against its tables' 10 pF | S13, S14 |
-| clock slew | at most 150 ps at typ | clocks check met; sign-off's clock slew figure 98.9 ps at the chip, 41.3 ps in the channel | S14, S13 |
-| GDS with pad ring, seal ring and fill | delivered | both levels, in build/release (1.2) and build/release-eco (1.3) with MANIFEST.txt | S14, S16 |
-| E3 fix, metal-only | base layers as 1.2 | XOR of every layer below Metal1 empty, channel (6 layers) and chip (14 layers); no cell added, removed, moved or resized | S15, make chip-eco-xor |
-| size | about 31,000 cells | 47,065 synthesized at both levels (13,849 at the chip, 8,304 a channel) | S13, S14 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | CHIP_POWER; each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S18, S17 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S17, S18 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S18 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S17, S18 |
+| mutants | 26 of 30, 14 of 20 in control | CHIP_MUTANTS at the chip, 100% and 100% in the channel | S18, S17 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S17 |
+| chip setup, every mode, slow corner | slack >= 0 | CHIP_SETUP | S18 |
+| chip hold, every mode and corner | slack >= 0 | CHIP_HOLD | S18 |
+| clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
+| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S17, tests/e3, tests/e6 |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip CHIP_IR | S17, S18 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip CHIP_SLEW | S17, S18 |
+| DRC and LVS | clean, no waiver | channel clean; chip CHIP_DRC | S17, S18 |
+| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds equal | runs/stage_checksums.txt |
+| size | about 31,000 cells | CHIP_SIZE | S17, S18 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -164,46 +157,38 @@ map and the worst sign-off paths of each level.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason. Open at S13
-to S16:
+Every sign-off miss stands in `signoff/pending` with its reason. Open at
+release 1.4:
 
-- **Chip database repeatability:** two empty-build runs at one RTL and flow
-  (S11 at 6451dbd, S14 at 8341a75) gave chip databases that are equal up to
-  placement and differ from the clock tree stage on, because the stage
-  ordered each SRAM's output registers by object address and so broke ties
-  between leaf nets differently. Commit c8391cd orders them by name; two
-  clock tree stages from S14's placement at that commit wrote equal
-  databases. Releases 1.2 and 1.3 keep S14's chip layout. A run from empty at
-  c8391cd or later, with its own sign-off, is still to be made.
+- **Chip setup (S18):** two endpoints of the estimator's carrier NCO miss
+  setup by up to 0.229 ns at slow after the ECO rounds. The third round's
+  setup repair stopped with RSZ-0074 on the incremental global routes, and
+  the database of the second round stands. Commit 21db485 repeats such a
+  repair without buffering and puts delay cells in before hold repair. Trial
+  T5 ran it from S18's routed database for two rounds (setup -0.203 ns) and
+  was stopped before its third. No run of the whole flow at that commit has
+  been made.
+- **Chip sign-off of 1.4:** CHIP_SIGNOFF_STATE
+- **Project checks on 1.4's layouts:** the scan shift and capture, flat
+  timing with the clock report, latency, pad, spare, decap and power checks
+  of `make signoff` run after the chip's sign-off and had not run on S18 at
+  the time of this record.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
   Erratum E5 of the integration notes budgets the board at 9.75 pF.
 - **Routing layers (tool):** the chip's ports sit on the bond pads'
-  TopMetal2, where the package bonds and LVS labels the pins. Tried again
-  with signoff 1.6d on S4, S6, S7, S9, S11, S14 and S16. The floorplan
+  TopMetal2, where the package bonds and LVS labels the pins. The floorplan
   check's chip_layers item (0 signal nets on TopMetal2) stands in.
-- **Frozen check of the unchanged chip (tool):** with the E3 fix, the chip's
-  own database stays release 1.2's byte for byte, and sign-off's frozen check
-  declines to compare a layout with itself; with start given as 1.2's DEF it
-  does not read the kit's I/O LEFs and stops. The no-change goals of
-  `signoff/chip_eco.toml` get no figures either. A byte comparison of the
-  database and DEF (scripts/signoff.sh, eco-chip-same) and the chip's
-  base-layer XOR stand in. Both rows stand in `signoff/pending`.
-- **E3 fix margin:** the fixed channel's setup slack is +0.037 ns at slow, on
-  profile ramp bit 20, against +0.106 ns in 1.2.
-- **E3 test at RTL:** `test=e3` deposits the ramp by hierarchical reference,
-  which sign-off's bench does not allow, so it runs as an own test
-  (`eco/e3_test.sh`) and as the `[[fault]]` of `signoff/channel_eco.toml`,
-  not as a bench goal.
-- **Datapath left mid-word by a test mode:** if a scan load leaves a
-  channel's datapath clock stopped with a word part-way through its four
-  groups, the leftover groups issue when the next pass starts and reach the
-  accumulators after they are cleared, so that pass's results are wrong with
-  or without the E3 fix. An RST_N pulse after test mode, which the
-  integration notes already ask for, clears it (erratum E6). It was found by
-  reasoning and shown in a channel-level simulation, and it has no test in
-  the project yet.
+- **Capture through decoded gates:** the capture check compares every gated
+  flop, but a random scan state seldom opens a gate whose enable decodes a
+  host address, and the locked capture bench gives no count per gate. The
+  gating proof and gate-level simulation cover those enables (design review
+  G4).
+- **Surviving mutant:** the chip's mutant run keeps one survivor,
+  `u_core.u_seq.rep_addr` without its reset. The register is loaded at every
+  pass start before any use and drives SRAM address pins only while the bank
+  is disabled, so no test at the pins can see it. The bars (26 of 30) hold.
 - **Simulation reset:** from random start values the clk-domain reset
   synchronizer may start asserted, and then the gated channel datapath sees
   no reset edge in simulation. The chip bench holds TEST_MODE high across
