@@ -166,7 +166,9 @@ was reviewed by a reviewer who had no part in it and saw only the
 specification and the plan. The reviewer worked the cases below through the
 plan. The table gives each finding, the change made and the test or run
 that covers it. Runs S17 and S18 are the release run of the channel and the
-chip, and T4 is the trial run of the gated chip before it.
+chip, and T4 is the trial run of the gated chip before it. The project
+checks named below (clock report, latency, capture) had not run on S18's
+layout when the record of run 012 was written.
 
 .. list-table::
    :header-rows: 1

@@ -146,7 +146,59 @@ repair without buffering. Round 1 placed 8 delay cells and its check gave
 setup -0.203 ns and hold -0.061 ns, and round 2 placed 5 more. T5 was
 stopped before its third check to leave the cores to S18's sign-off.
 
-CHIP_RESULTS
+S18's whole ``signoff run`` gave SIGNOFF FAIL, 25 passed, failed: slack,
+clocks, electrical, rebuilt, levels, and open: routing. The power goal
+passes.
+
+================================ ============== =============================
+figure (sign-off)                1.3 (S14)      1.4 (S18)
+================================ ============== =============================
+power, workload, typ             45.57 mW       **22.38 mW** (goal 41.0)
+  clock network (chip's own)     15.05 mW       4.38 mW
+  registers (chip's own)         14.97 mW       3.88 mW
+  combinational                  0.22 mW        0.24 mW
+  four channels                  15.26 mW       13.81 mW
+setup, func, slow                +0.340 ns      -0.229 ns (2 endpoints)
+setup, shift and capture, slow   +0.631 ns      -0.355 ns (recovery, RST_N)
+hold, worst (fast)               +0.022 ns      +0.031 ns (shift)
+hold, func (fast)                +0.031 ns      +0.040 ns
+cell area                        416,218 um2    429,162 um2
+synthesized cells (chip)         13,849         13,776
+wire length                      2.687 m        2.881 m
+IR drop                          0.47%          0.18%
+clock slew (typ)                 98.9 ps        170.6 ps (6 sclk pins over)
+clock latency / skew (slow)      2.859/1.554 ns 2.926/1.964 ns
+clock gates (chip's own)         0              37, over 2,035 of 3,075 flops
+mutants, all / control           100% / 100%    96.7% / 100%
+DRC / LVS                        clean          clean
+================================ ============== =============================
+
+By unit (``runs/power_breakdown_1.4.txt``), the estimator falls from 11.84 to
+4.89 mW and the crossbar from 11.70 to 1.41 mW, the capture unit from 1.69
+to 0.75 mW, the sequencer from 1.78 to 0.33 mW and the host interface and
+TAP from 2.05 to 0.54 mW. The register load shares of 1.4, with the open
+share of every gate, are in ``runs/load_share_1.4.txt``.
+
+The misses, other than the 1.3 rows of ``signoff/pending`` (TDO pad load,
+routing layer):
+
+* Setup in func at slow, -0.229 ns on two endpoints of the carrier NCO
+  (``u_carrier.freq[0]`` to ``u_carrier.phase_hi[95]``), after the ECO's
+  third round stopped (section 3.2).
+* Recovery in shift and capture at slow, -0.355 ns from RST_N through the
+  reset bypass to 8 capture-slot flops of the sclk domain.
+* Clock slew at typ, 170.6 ps on 6 sclk flops of the capture slots
+  (``u_capture.pack[48]`` the worst), against 150 ps.
+* Fanout 16 at the root buffer of the gated subtree
+  ``u_estimator.input_clk``, against the Liberty limit of 8.
+* ``rebuilt`` on 1.3's committed func constraint view of the chip, whose
+  crossing exceptions name synthesized cells; 51f20c1 commits the built
+  one. ``levels`` on S17's verdict, which S17R replaces.
+
+Hold is met in every mode and corner, as are crossings (19 of 19), equiv,
+gatesim, LVS, DRC, IR drop and the grid. The margin given up against 1.3 is
+0.569 ns of func setup, 0.986 ns in the test modes and 72 ps of clock slew,
+while hold gains 9 ps.
 
 4. Repeatability
 ================
@@ -165,4 +217,16 @@ Build B's flow took 15,085 s of wall time beside the release run.
 5. Open
 =======
 
-OPEN
+* The chip's setup, recovery, clock slew and fanout misses of section 3.2.
+  The setup repair that stopped has a fix at 21db485 (trial T5, two rounds
+  only). The recovery and slew misses are new in the test modes and the sclk
+  domain and have not been analysed beyond their reports.
+* A run of the whole flow at 21db485 or later, from empty, with its own
+  sign-off of both levels.
+* The project checks of ``make signoff`` after the chip's sign-off (scan
+  shift and capture, flat timing with the clock report, latency, pad,
+  spare and decap lists, power and keep-out) were still running on S18's
+  layouts when this record was written, so none of them is reported for
+  1.4.
+* Capture through gates whose enable decodes a host address (design
+  review G4) and the surviving mutant ``u_seq.rep_addr`` without reset.

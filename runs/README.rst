@@ -368,13 +368,13 @@ folder.
      - 168,153
    * - S18
      - chip
-     - 1.4, routed
+     - 1.4, sign-off
      - -0.229
-     - S18_TNS
+     - -0.265
      - +0.040 fast
      - 0 global
-     - S18_DRC
-     - S18_AREA
+     - 0 (deck)
+     - 429,162
    * - T5
      - chip
      - S18 ECO again, round 1

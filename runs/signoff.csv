@@ -1,18 +1,18 @@
 name,figure,value
 channel,bench_pass_cycles,9360
 channel,bench_read_latency_cycles,4
-channel,cell_area_um2,168130
+channel,cell_area_um2,168153
 channel,core_area_um2,226887
 channel,die_area_um2,239849
 channel,excepted_endpoints,0
 channel,exceptions,6
-channel,hold_slack_ns,0.093761
+channel,hold_slack_ns,0.058293
 channel,period_ns,7.142
-channel,power_mw,3.81452
-channel,setup_slack_ns,0.106414
-channel,synth_cells,8304
+channel,power_mw,3.45182
+channel,setup_slack_ns,0.100642
+channel,synth_cells,8513
 channel,timed_endpoints,10362
-channel,wire_length_um,416006
+channel,wire_length_um,433947
 channel_eco,bench_pass_cycles,9360
 channel_eco,bench_read_latency_cycles,4
 channel_eco,cell_area_um2,168130
@@ -29,19 +29,19 @@ channel_eco,timed_endpoints,10362
 channel_eco,wire_length_um,428624
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,416218
+chip,cell_area_um2,429162
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
-chip,excepted_endpoints,18864
+chip,excepted_endpoints,18846
 chip,exceptions,29
-chip,hold_slack_ns,0.021543
+chip,hold_slack_ns,0.030621
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,45.5713
-chip,setup_slack_ns,0.339989
-chip,synth_cells,13849
-chip,timed_endpoints,31165
-chip,wire_length_um,2.6872e+06
+chip,power_mw,22.3825
+chip,setup_slack_ns,-0.355337
+chip,synth_cells,13776
+chip,timed_endpoints,31268
+chip,wire_length_um,2.8815e+06
 chip_eco,bench_pass_cycles,9360
 chip_eco,bench_read_latency_cycles,4
 chip_eco,cell_area_um2,416218

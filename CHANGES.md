@@ -7,7 +7,10 @@ Each release is named by its commit. The repository carries no tags.
 Release 1.4 is the power recovery respin: the same function, pads, outline,
 floorplan, power grid, spare cells and decap, with clock gating and smaller
 clock tree leaves, and with errata E3 and E6 fixed in the RTL. Its record is
-runs/012-release-1.4.rst. It is not signed off yet (see the README's status).
+runs/012-release-1.4.rst. Its run (S17, S18) gives the channel SIGNOFF PASS
+(S17R) and the chip 22.38 mW against the 41.0 mW goal (1.3: 45.57 mW), but
+the chip is not signed off: SIGNOFF FAIL on setup (-0.229 ns), recovery in
+the test modes, clock slew and one fanout (see the README's open items).
 
 - 37 clock gates (obb_clock_gate, sg13g2_slgcp_1 with SCAN_EN as test
   enable) hold 2,035 of the chip's 3,075 flip-flops, each opened by exactly

@@ -38,7 +38,7 @@ through detailed route and finished from its own routed database at
 | 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
 | 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
 | 1.4 | channel | **SIGNOFF PASS** (S17R, 29 passed) | none; S17 itself failed only `rebuilt` on 1.3's constraint views (befd353 commits the built ones) |
-| 1.4 | chip | CHIP_VERDICT | CHIP_OPEN |
+| 1.4 | chip | SIGNOFF FAIL (S18, 25 passed), not signed off | setup at slow -0.229 ns (func, 2 endpoints) and recovery -0.355 ns (shift and capture, RST_N, 8 endpoints); clock slew 170.6 ps on 6 sclk pins; fanout 16 on one gated subtree's root buffer; TDO pad load; routing layer (tool); `rebuilt` and `levels` only for views now committed and S17 |
 
 ## RTL freeze
 
@@ -62,21 +62,21 @@ runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | CHIP_POWER; each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S18, S17 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.38 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S18, S17 |
 | full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S17, S18 |
 | bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S17, S18 |
-| mutants | 26 of 30, 14 of 20 in control | CHIP_MUTANTS at the chip, 100% and 100% in the channel | S18, S17 |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S18, S17 |
 | channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S17 |
-| chip setup, every mode, slow corner | slack >= 0 | CHIP_SETUP | S18 |
-| chip hold, every mode and corner | slack >= 0 | CHIP_HOLD | S18 |
+| chip setup, every mode, slow corner | slack >= 0 | **missed**: func -0.229 ns (2 endpoints, carrier NCO), recovery in shift and capture -0.355 ns (RST_N, 8 endpoints); typ and fast met | S18 |
+| chip hold, every mode and corner | slack >= 0 | +0.031 ns (fast, shift), +0.040 ns in func | S18 |
 | clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
 | errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S17, tests/e3, tests/e6 |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip CHIP_IR | S17, S18 |
-| clock slew | at most 150 ps at typ | channel 79.3 ps; chip CHIP_SLEW | S17, S18 |
-| DRC and LVS | clean, no waiver | channel clean; chip CHIP_DRC | S17, S18 |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.18% | S17, S18 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip **170.6 ps, missed** on 6 sclk capture pins | S17, S18 |
+| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS 28 of 28) | S17, S18 |
 | repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds equal | runs/stage_checksums.txt |
-| size | about 31,000 cells | CHIP_SIZE | S17, S18 |
+| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S17, S18 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -168,7 +168,14 @@ release 1.4:
   T5 ran it from S18's routed database for two rounds (setup -0.203 ns) and
   was stopped before its third. No run of the whole flow at that commit has
   been made.
-- **Chip sign-off of 1.4:** CHIP_SIGNOFF_STATE
+- **Chip sign-off of 1.4 (S18, SIGNOFF FAIL):** besides the setup miss
+  above, recovery from RST_N through the reset bypass misses by 0.355 ns in
+  shift and capture at slow on 8 capture-slot flops, the clock slew at typ
+  is 170.6 ps against 150 ps on 6 sclk flops of the capture slots, and one
+  root buffer of a gated subtree (u_estimator.input_clk) drives 16 sinks
+  against the fanout limit of 8. `rebuilt` failed on 1.3's func constraint
+  view (51f20c1 commits the built one) and `levels` on S17's verdict (S17R
+  passes). The power goal passes at 22.38 mW.
 - **Project checks on 1.4's layouts:** the scan shift and capture, flat
   timing with the clock report, latency, pad, spare, decap and power checks
   of `make signoff` run after the chip's sign-off and had not run on S18 at
