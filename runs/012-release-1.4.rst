@@ -223,10 +223,19 @@ Build B's flow took 15,085 s of wall time beside the release run.
   domain and have not been analysed beyond their reports.
 * A run of the whole flow at 21db485 or later, from empty, with its own
   sign-off of both levels.
-* The project checks of ``make signoff`` after the chip's sign-off (scan
-  shift and capture, flat timing with the clock report, latency, pad,
-  spare and decap lists, power and keep-out) were still running on S18's
-  layouts when this record was written, so none of them is reported for
-  1.4.
+* Of the project checks of ``make signoff`` on S18's layouts, the floorplan
+  check, scan shift through all four chains and the four-state reset check
+  pass. Flat timing fails where sign-off does: func setup -0.229 ns and
+  recovery -0.355 ns in shift and capture at slow, with every typ and fast
+  session met (func hold at fast +0.005 ns). The clock report passes at
+  fast and fails at slow: the nine SRAMs whose output registers are gated
+  are 0.626 to 0.848 ns ahead of those registers, against the report's own
+  limit of 0.600 ns for a gated branch. That offset only adds setup slack to
+  the read stage, and hold at the fast corner is met, but the limit was set
+  before any gated layout existed and the miss stands until it is analysed.
+  The remaining checks (power, latency, scan capture, pad, keep-out, scan,
+  spare and decap lists, path excerpts, load shares, errata tests, gating
+  proof and every failing case) were still running when this record was
+  written, so none of them is reported for 1.4.
 * Capture through gates whose enable decodes a host address (design
   review G4) and the surviving mutant ``u_seq.rep_addr`` without reset.

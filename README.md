@@ -176,10 +176,13 @@ release 1.4:
   against the fanout limit of 8. `rebuilt` failed on 1.3's func constraint
   view (51f20c1 commits the built one) and `levels` on S17's verdict (S17R
   passes). The power goal passes at 22.38 mW.
-- **Project checks on 1.4's layouts:** the scan shift and capture, flat
-  timing with the clock report, latency, pad, spare, decap and power checks
-  of `make signoff` run after the chip's sign-off and had not run on S18 at
-  the time of this record.
+- **Project checks on 1.4's layouts:** floorplan, scan shift and the
+  four-state reset check pass on S18. Flat timing fails with sign-off's
+  setup and recovery misses, and the clock report fails at slow, where the
+  nine gated SRAM branches put the SRAM 0.63 to 0.85 ns ahead of its output
+  registers against the report's own 0.600 ns limit. The other checks of
+  `make signoff` had not finished on S18 at the time of this record (run
+  012, section 5).
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
