@@ -233,9 +233,14 @@ Build B's flow took 15,085 s of wall time beside the release run.
   limit of 0.600 ns for a gated branch. That offset only adds setup slack to
   the read stage, and hold at the fast corner is met, but the limit was set
   before any gated layout existed and the miss stands until it is analysed.
-  The remaining checks (power, latency, scan capture, pad, keep-out, scan,
-  spare and decap lists, path excerpts, load shares, errata tests, gating
-  proof and every failing case) were still running when this record was
-  written, so none of them is reported for 1.4.
+  Power (drop shares at most 0.164% together, supply segments), latency
+  (every read stage of every bank), scan capture (7,635 of 7,635 flops
+  compared, gated ones included, 0 differ), the pad, keep-out, scan and
+  spare lists (0 spares in use), decap (0.130 nF a channel, 2.833 nF at the
+  chip), path excerpts, load shares, the E3 and E6 tests (e6_scan on the
+  routed channel included), the gating proof and the power breakdown all
+  pass, and so do the failing cases of the floorplan, scan shift and
+  four-state checks. The later failing cases were still running when this
+  record was written.
 * Capture through gates whose enable decodes a host address (design
   review G4) and the surviving mutant ``u_seq.rep_addr`` without reset.

@@ -180,8 +180,10 @@ release 1.4:
   four-state reset check pass on S18. Flat timing fails with sign-off's
   setup and recovery misses, and the clock report fails at slow, where the
   nine gated SRAM branches put the SRAM 0.63 to 0.85 ns ahead of its output
-  registers against the report's own 0.600 ns limit. The other checks of
-  `make signoff` had not finished on S18 at the time of this record (run
+  registers against the report's own 0.600 ns limit. Power, latency, scan
+  capture (7,635 of 7,635 flops), the pad, keep-out, scan, spare and decap
+  lists, the errata tests and the gating proof pass on S18. The last failing
+  cases of `make signoff` had not finished at the time of this record (run
   012, section 5).
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
