@@ -240,7 +240,13 @@ Build B's flow took 15,085 s of wall time beside the release run.
   chip), path excerpts, load shares, the E3 and E6 tests (e6_scan on the
   routed channel included), the gating proof and the power breakdown all
   pass, and so do the failing cases of the floorplan, scan shift and
-  four-state checks. The later failing cases were still running when this
-  record was written.
+  four-state checks and the other failing cases but one.
+  ``make signoff`` ended with 36 of 40 steps passed, after 341 minutes of
+  wall time from its start at 622a60e. The four failed steps are S17's and
+  S18's sign-off, flat timing, and the power breakdown's failing case,
+  which was written against release 1.3's sign-off folder: it expects 1.3's
+  45.571 mW and copies too little of the folder, so on S18 it stopped on a
+  missing report.json and caught none of its three bad inputs. That test
+  is a listed miss until it is rewritten for the run it reads.
 * Capture through gates whose enable decodes a host address (design
   review G4) and the surviving mutant ``u_seq.rep_addr`` without reset.

@@ -182,9 +182,10 @@ release 1.4:
   nine gated SRAM branches put the SRAM 0.63 to 0.85 ns ahead of its output
   registers against the report's own 0.600 ns limit. Power, latency, scan
   capture (7,635 of 7,635 flops), the pad, keep-out, scan, spare and decap
-  lists, the errata tests and the gating proof pass on S18. The last failing
-  cases of `make signoff` had not finished at the time of this record (run
-  012, section 5).
+  lists, the errata tests and the gating proof pass on S18. `make signoff` ended
+  with 36 of 40 steps passed. Besides the two sign-offs and flat timing,
+  the power breakdown's failing case fails: it was written against 1.3's
+  sign-off folder and does not run on S18's (run 012, section 5).
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
