@@ -241,7 +241,7 @@ Build B's flow took 15,085 s of wall time beside the release run.
   routed channel included), the gating proof and the power breakdown all
   pass, and so do the failing cases of the floorplan, scan shift and
   four-state checks and the other failing cases but one.
-  ``make signoff`` ended with 36 of 40 steps passed, after 341 minutes of
+  ``make signoff`` ended with 36 of 40 steps passed, after 331 minutes of
   wall time from its start at 622a60e. The four failed steps are S17's and
   S18's sign-off, flat timing, and the power breakdown's failing case,
   which was written against release 1.3's sign-off folder: it expects 1.3's
