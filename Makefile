@@ -124,10 +124,10 @@ STAMP_place     := flow/scripts/common.tcl flow/scripts/place.tcl flow/scripts/s
 STAMP_views     := flow/scripts/common.tcl flow/scripts/abstract.tcl
 STAMP_route     := flow/scripts/common.tcl flow/scripts/route.tcl
 STAMP_image     := flow/scripts/image.tcl flow/scripts/image.py
-STAMP_cts       := flow/scripts/common.tcl flow/scripts/cts.tcl flow/scripts/macro_clock.tcl
+STAMP_cts       := flow/scripts/common.tcl flow/scripts/cts.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_sinks.tcl
 STAMP_hold      := flow/scripts/common.tcl flow/scripts/test_repair.tcl $(SDC_FILE)
 STAMP_droute    := flow/scripts/common.tcl flow/scripts/droute.tcl
-STAMP_eco       := flow/scripts/common.tcl flow/scripts/eco.tcl
+STAMP_eco       := flow/scripts/common.tcl flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
 STREAM_SCRIPT   ?= flow/scripts/stream.py
 STAMP_stream    := $(STREAM_SCRIPT) flow/scripts/fill.py $(BLOCK_GDS)
 
@@ -141,12 +141,13 @@ SETTINGS_views     :=
 SETTINGS_route     := ROUTING_LAYERS
 SETTINGS_image     :=
 SETTINGS_cts       := CTS_BUFFERS CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_LEAF_REACH SRAM_CLOCK_BRANCH \
+                      CTS_TOP_LEAF_BUFFER CTS_SINK_REACH CTS_FANOUT_SPLIT \
                       SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS WIRE_MODEL
 SETTINGS_hold      := SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS WIRE_MODEL
 SETTINGS_droute    := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL GROUTE_REPAIR GROUTE_ARGS \
                       SETUP_MARGIN HOLD_MARGIN
 SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL ECO_ROUNDS \
-                      ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH
+                      ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT
 SETTINGS_stream    := CELL_GDS FILL_LAYERS FILL_EDGE FILL_ORIGIN_STEPS $(STREAM_SETTINGS)
 
 FORCE:
@@ -221,11 +222,16 @@ $(B)/5_route.odb: $(B)/4_hold.odb $(B)/droute.stamp
 $(B)/6_final.odb: $(B)/5_route.odb $(B)/eco.stamp
 	cp $(B)/5_route.odb $(B)/6_eco.odb
 	cp $(B)/reports/5_route_drc.rpt $(B)/reports/6_route_drc.rpt
+	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt
 	: > $(B)/logs/6_eco.log
 	rounds=0; \
 	while :; do \
 	  ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log || exit 1; \
-	  if [ "$$(cat $(B)/6_eco.status)" = met ] || [ $$rounds -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  for mode in shift capture; do \
+	    SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log || exit 1; \
+	  done; \
+	  if ! cat $(B)/6_eco.status $(B)/6_eco_shift.status $(B)/6_eco_capture.status | grep -q unmet \
+	     || [ $$rounds -ge $(ECO_ROUNDS) ]; then break; fi; \
 	  rounds=$$((rounds + 1)); \
 	  ECO_STEP=repair $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log \
 	    || { echo "ECO round $$rounds failed, the last routed database stands" | tee -a $(B)/logs/6_eco.log; break; }; \

@@ -108,6 +108,13 @@ export ECO_HOLD_MARGIN     := 0.03
 # Setup slack an endpoint keeps for a delay cell ahead of it (dlygate4sd3_1)
 export ECO_MEND_SETUP      := 1.0
 export CLOCK_SINK_REACH    := 300
+# The chip's clock and stage repairs (chip.mk) are not used here: the
+# channel's tree and paths meet their limits without them (S17R).
+export CTS_TOP_LEAF_BUFFER :=
+export CTS_SINK_REACH      := 0
+export CTS_FANOUT_SPLIT    := 0
+export ECO_STAGE_SLEW      := 0
+export ECO_CLOCK_FANOUT    := 0
 export CELL_GDS            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # ----------------------------------------------------------------------------

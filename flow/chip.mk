@@ -140,6 +140,17 @@ export CTS_CLUSTER_SIZE    := 8
 export CTS_BUFFER_DISTANCE := 100
 export CTS_LEAF_REACH      := 100
 export SRAM_CLOCK_BRANCH   := 1
+# The top tree's leaves drive gates, channel blocks, SRAM branch buffers and
+# the clock muxes, up to 750 um apart: sg13g2_buf_4 left up to 0.69 ns of
+# slew at the gates' clock pins at slow in S18.
+export CTS_TOP_LEAF_BUFFER := sg13g2_buf_16
+# Registers further than this from their buffer get a buffer of their own.
+# In S18 a branch of the sclk tree drove two registers 180 um away, with
+# 171 ps of clock slew at typ against sign-off's 150.
+export CTS_SINK_REACH      := 150
+# Clock buffers drive at most this many loads (the Liberty fanout limit).
+# The estimator's input gate had its tree's root drive 16 in S18.
+export CTS_FANOUT_SPLIT    := 8
 export HOLD_MARGIN         := 0.08
 
 # ----------------------------------------------------------------------------
@@ -171,6 +182,11 @@ export ECO_HOLD_MARGIN     := 0.03
 # Setup slack an endpoint keeps for a delay cell ahead of it (dlygate4sd3_1)
 export ECO_MEND_SETUP      := 1.0
 export CLOCK_SINK_REACH    := 300
+# A stage on a path that misses, whose slew at the slow corner exceeds this,
+# gets a strong buffer beside its driver (eco.tcl, slow_stage_nets).
+export ECO_STAGE_SLEW      := 0.6
+# A clock buffer over the Liberty fanout limit asks for a round.
+export ECO_CLOCK_FANOUT    := 8
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -83,6 +83,21 @@ relocate_clock_leaves $::env(CTS_LEAF_REACH)
 if { $::env(SRAM_CLOCK_BRANCH) } {
   attach_sram_clocks
 }
+
+# Weak and wide clock nets (clock_sinks.tcl), each step only where its
+# setting is given: leaves that drive gates, blocks, muxes or SRAM branch
+# buffers take a strong cell, registers far from their buffer get one of
+# their own, and a buffer over the fanout limit has its loads split.
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
+if { $::env(CTS_TOP_LEAF_BUFFER) ne "" } {
+  strengthen_top_leaves $::env(CTS_TOP_LEAF_BUFFER)
+}
+if { $::env(CTS_SINK_REACH) > 0 } {
+  buffer_far_clock_sinks $::env(CTS_SINK_REACH) $::env(CTS_SINK_BUFFER) clkbuf_far
+}
+if { $::env(CTS_FANOUT_SPLIT) > 0 } {
+  split_clock_fanout $::env(CTS_FANOUT_SPLIT) [lindex $::env(CTS_BUFFERS) end] clkbuf_split
+}
 repair_clock_nets
 detailed_placement
 

@@ -45,62 +45,8 @@ proc extract_corners { stem } {
   }
 }
 
-# Registers far from their clock buffer
-# The tree builder hangs a few registers straight on a branch buffer that
-# drives leaf buffers, up to 800 um away (220 ps of clock slew at typ in S4).
-# Those further than CLOCK_SINK_REACH um from it get one buffer of their own
-# at their centre (21 nets on the routed chip of S4). Only flops and latches
-# move. The tree's own buffers and inverters stay, and so do the SRAMs, which
-# must stay on the branch of their output registers where the tree put them.
-# In S7 the SRAM branch buffers (sram_clkbuf_*) were taken for far sinks.
-proc buffer_far_clock_sinks { reach } {
-  set block [ord::get_db_block]
-  set limit [expr { round($reach * [$block getDbUnitsPerMicron]) }]
-  set inserted 0
-  foreach inst [$block getInsts] {
-    if { ![string match clkbuf_* [$inst getName]] } {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set far {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if { ![$iterm isInputSignal] || ![regexp {^sg13g2_(s?df|dl)} [[$sink getMaster] getName]] } {
-        continue
-      }
-      lassign [$sink getLocation] sink_x sink_y
-      if { abs($sink_x - $x) + abs($sink_y - $y) > $limit } {
-        dict set far $iterm 1
-        incr sum_x $sink_x
-        incr sum_y $sink_y
-      }
-    }
-    if { [dict size $far] == 0 } {
-      continue
-    }
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if { [dict exists $far [sta::sta_to_db_pin $pin]] } {
-        lappend loads $pin
-      }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set count [dict size $far]
-    set centre [list [expr { double($sum_x) / $count / $dbu }] [expr { double($sum_y) / $count / $dbu }]]
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net [get_nets [$net getName]] \
-      -load_pins $loads -location $centre -buffer_name clkload_[$inst getName] \
-      -net_name clkload_[$net getName]
-    incr inserted
-  }
-  puts "Buffers for far clock sinks: $inserted"
-}
+# Clock sinks far from their buffer, and clock nets over the fanout limit
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
 
 # Pins over their slew or load limit
 # repair_design on the routed database sees the extraction on old nets and
@@ -109,11 +55,11 @@ proc buffer_far_clock_sinks { reach } {
 # drivers (-1.07 ns setup, 77 pins over). Each net that the extraction shows
 # over a limit gets a strong buffer beside its driver instead. Pads, macros
 # and clock nets are left out.
-proc drive_electrical_violators { buffer } {
+proc electrical_violator_nets { } {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set text [utl::teeStringEnd]
-  set drivers [dict create]
+  set nets {}
   foreach line [split $text "\n"] {
     if { ![string match "*VIOLATED*" $line] } {
       continue
@@ -129,32 +75,94 @@ proc drive_electrical_violators { buffer } {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" } {
+    if { $iterm eq "NULL" || ![drivable_net $iterm] } {
       continue
     }
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    if { [string match u_pad_* [$inst getName]] || [[$inst getMaster] isBlock]
-         || [[$inst getMaster] isPad] || [$net getSigType] eq "CLOCK" } {
-      continue
-    }
-    dict set drivers [$net getName] $inst
+    lappend nets [[$iterm getNet] getName]
   }
+  return $nets
+}
+
+# A net that a strong buffer may drive: not a pad's, a macro's, a block's or
+# a clock's
+proc drivable_net { iterm } {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  return [expr { $net ne "NULL" && ![string match u_pad_* [$inst getName]] && ![[$inst getMaster] isBlock]
+                 && ![[$inst getMaster] isPad] && [$net getSigType] ne "CLOCK" }]
+}
+
+# One strong buffer beside the driver of each named net, in the order given
+proc drive_nets { nets buffer } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
   set index 0
-  dict for {name inst} $drivers {
+  set done [dict create]
+  foreach name $nets {
+    if { [dict exists $done $name] } {
+      continue
+    }
+    dict set done $name 1
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      puts "Net $name no longer exists, left"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
     while { [$block findInst eco_drive_$index] ne "NULL" } {
       incr index
     }
-    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] x y
     insert_buffer -buffer_cell $buffer -net [get_nets $name] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_drive_$index -net_name eco_drive_net_$index
     incr inserted
   }
-  puts "Buffers for electrical misses: $inserted"
+  return $inserted
+}
+
+# Slow stages on the failing setup paths
+# The extracted paths that failed in S18 each had one or two stages whose
+# driver was far too weak for its wire: an sg13g2_a22oi_1 driving 88 fF
+# (1.15 ns of slew, 0.96 ns of delay) on the carrier NCO's carry path in
+# func, and in the test modes the reset bypass mux (sg13g2_mux2_1, 267 fF,
+# 1.69 ns) and the first buffer after it (sg13g2_buf_1, 187 fF, 1.18 ns) on
+# the path from RST_N. repair_timing left them, since it judged its moves on
+# nets that had lost their parasitics (EST-0027). For each endpoint under the
+# margin, the worst path's data stages with a slew over the limit at the slow
+# corner are listed; a strong buffer beside each driver then takes the wire.
+proc slow_stage_nets { margin slew_limit } {
+  set nets {}
+  set ends [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -scenes slow]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      # The launching register ends the data part of the path
+      if { [regexp {^sg13g2_(s?df|dl)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![drivable_net $iterm] } {
+        continue
+      }
+      if { [get_property $pin slew_max] > $slew_limit } {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # Hold endpoints on the extracted parasitics
@@ -200,13 +208,48 @@ proc mend_hold_endpoints { cell reserve } {
 # ============================================================================
 
 if { $step eq "check" } {
-  extract_corners $build/6_eco
+  # The func check extracts. The test modes' checks, each in a session of
+  # its own, read the same parasitics and judge setup in their mode, which
+  # holds the path from RST_N through the reset bypasses to every reset pin.
+  set mode $::env(SIGNOFF_MODE)
+  if { $mode eq "func" } {
+    extract_corners $build/6_eco
+    set status_file $build/6_eco.status
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/6_eco_$corner.spef
+    }
+    set status_file $build/6_eco_$mode.status
+  }
   set setup [worst_slack -max -scene slow]
   set hold [worst_slack -min -scene fast]
-  puts [format "Extracted timing: setup %.3f ns, hold %.3f ns" $setup $hold]
-  # A net that still breaks an antenna rule, or a pin over its slew or load
-  # limit, also asks for a round. Pad pins are left out, since the board's
-  # load on an output pad is no repair's to change.
+  puts [format "Extracted timing in %s: setup %.3f ns, hold %.3f ns" $mode $setup $hold]
+
+  # Weak stages on the paths that miss, for the next round to drive
+  set stages {}
+  if { $::env(ECO_STAGE_SLEW) > 0 } {
+    set stages [slow_stage_nets 0.0 $::env(ECO_STAGE_SLEW)]
+  }
+  set handle [open $build/6_eco_stages_$mode.txt w]
+  foreach net $stages {
+    puts $handle $net
+  }
+  close $handle
+  puts "Slow stages on missing paths in $mode: [llength $stages]"
+
+  if { $mode ne "func" } {
+    set handle [open $status_file w]
+    puts $handle [expr { $setup < 0 ? "unmet" : "met" }]
+    close $handle
+    report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 \
+      > $reports/6_eco_setup_$mode.rpt
+    exit
+  }
+
+  # A net that still breaks an antenna rule, a pin over its slew or load
+  # limit, or a clock buffer over the fanout limit also asks for a round.
+  # Pad pins are left out, since the board's load on an output pad is no
+  # repair's to change.
   set antenna_nets [check_antennas]
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -217,9 +260,21 @@ if { $step eq "check" } {
       incr electrical_pins
     }
   }
-  puts "Antenna nets: $antenna_nets, pins over slew or load: $electrical_pins"
-  set handle [open $build/6_eco.status w]
-  puts $handle [expr { $setup < 0 || $hold < 0 || $antenna_nets > 0 || $electrical_pins > 0 ? "unmet" : "met" }]
+  set clock_fanout 0
+  if { $::env(ECO_CLOCK_FANOUT) > 0 } {
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf_* [$inst getName]] && ![string match sram_clkbuf_* [$inst getName]] } {
+        continue
+      }
+      set net [clock_tree_driver_net $inst]
+      if { $net ne "NULL" && [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? 1 : [continue] } }]] > $::env(ECO_CLOCK_FANOUT) } {
+        incr clock_fanout
+      }
+    }
+  }
+  puts "Antenna nets: $antenna_nets, pins over slew or load: $electrical_pins, clock buffers over fanout: $clock_fanout"
+  set handle [open $status_file w]
+  puts $handle [expr { $setup < 0 || $hold < 0 || $antenna_nets > 0 || $electrical_pins > 0 || $clock_fanout > 0 ? "unmet" : "met" }]
   close $handle
   report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 \
     > $reports/6_eco_setup.rpt
@@ -272,8 +327,25 @@ if { $step in {repair test} } {
   routing_adjustments
   global_route -start_incremental
   if { $step eq "repair" } {
-    drive_electrical_violators sg13g2_buf_8
-    buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)
+    # Nets over their limits first, then the slow stages that the checks of
+    # all three modes listed
+    set nets [electrical_violator_nets]
+    puts "Nets over slew or load: [llength $nets]"
+    foreach mode {func shift capture} {
+      set file $build/6_eco_stages_$mode.txt
+      if { [file exists $file] } {
+        set handle [open $file]
+        set listed [split [string trim [read $handle]] "\n"]
+        close $handle
+        puts "Slow stages listed in $mode: [llength $listed]"
+        lappend nets {*}$listed
+      }
+    }
+    puts "Buffers for electrical misses and slow stages: [drive_nets $nets sg13g2_buf_8]"
+    buffer_far_clock_sinks $::env(CLOCK_SINK_REACH) [lindex $::env(CTS_BUFFERS) end] clkload
+    if { $::env(ECO_CLOCK_FANOUT) > 0 } {
+      split_clock_fanout $::env(ECO_CLOCK_FANOUT) [lindex $::env(CTS_BUFFERS) end] clkbuf_ecosplit
+    }
     # Rebuffering on the incremental global routes can stop with RSZ-0074
     # (no tree from the routes), as in round 3 of the 1.4 release run. The
     # repair is then tried again with sizing and pin swaps alone.
