@@ -8,14 +8,25 @@
 # 0.14 ns (sg13g2_buf_8 at the slow corner), so 150 ps is the limit between
 # them. Where the output registers sit behind a clock gate, the SRAM hangs on
 # the net that feeds the gate instead, and its registers are clocked later by
-# the gate and the tree below it. That offset only adds to the read stage's
-# setup slack, and it must stay below the SRAM's fast-corner clock to output
-# less the register's hold time, so gated_limit bounds it. Output registers on other branches are only listed: the bank output
-# stage keeps about 1 ns at the slow corner after the SRAM's derated clock to
-# output (5.27 ns x 1.05), the setup uncertainty and the register's setup
-# time, and the flat timing run judges it.
+# the gate and the tree below it. That offset adds to the read stage's setup
+# slack and is taken from the hold slack of the same stage: an output
+# register clocked later than the SRAM by more than the SRAM's clock to
+# output, early-derated, less the register's hold time and the hold
+# uncertainty would take the next word. The limit behind a gate is that
+# window, read at this corner from the SRAM's own arcs and its first output
+# register's hold check (gated_window below). Output registers on other
+# branches are only listed: the bank output stage keeps about 1 ns at the
+# slow corner after the SRAM's derated clock to output (5.27 ns x 1.05), the
+# setup uncertainty and the register's setup time, and the flat timing run
+# judges it.
 set skew_limit 0.150
-set gated_limit 0.600
+# Early cell derate and hold uncertainty of constraints/chip.sdc
+set early_derate 0.95
+set hold_uncertainty 0.05
+# tests/cases/clock_report_bad.sh closes the window with a larger one
+if {[info exists ::env(CLOCK_REPORT_HOLD_UNCERTAINTY)]} {
+  set hold_uncertainty $::env(CLOCK_REPORT_HOLD_UNCERTAINTY)
+}
 
 set ::env(SIGNOFF_MODE) func
 if {![info exists ::env(SIGNOFF_CORNER)] || $::env(SIGNOFF_CORNER) eq ""} {
@@ -229,8 +240,46 @@ proc output_registers {sram} {
   dict values $found
 }
 
+# Hold window behind a gate: the smallest clock to output of the SRAM port
+# whose clock pin is given, early-derated, less the largest hold check of
+# its first output register and the hold uncertainty
+proc gated_window {pin registers} {
+  set sram [get_cells -of_objects $pin]
+  set port [string index [get_name $pin] 0]
+  set delays {}
+  foreach output [get_pins -quiet -of_objects $sram -filter "direction == output"] {
+    if {![string match ${port}_DOUT* [get_name $output]]} {
+      continue
+    }
+    foreach edge [get_timing_edges -from $pin -to $output] {
+      lappend delays [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]
+    }
+  }
+  set delays [lsearch -all -inline -not -exact $delays ""]
+  if {![llength $delays]} {
+    fail "no clock to output arc from [name $pin]"
+    return 0.0
+  }
+  set register_clock [lindex [lsort [lmap register $registers { name $register }]] 0]
+  set cell [get_cells -of_objects [get_pins $register_clock]]
+  set holds {}
+  foreach data [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    foreach edge [get_timing_edges -from [get_pins $register_clock] -to $data] {
+      if {[string match "*hold*" [get_full_name $edge]]} {
+        lappend holds [get_property $edge delay_max_rise] [get_property $edge delay_max_fall]
+      }
+    }
+  }
+  set holds [lsearch -all -inline -not -exact $holds ""]
+  if {![llength $holds]} {
+    fail "no hold check at [name $cell]"
+    return 0.0
+  }
+  expr {[tcl::mathfunc::min {*}$delays] * $::early_derate - [tcl::mathfunc::max {*}$holds] - $::hold_uncertainty}
+}
+
 line ""
-line "%-42s %-6s %8s %4s %8s %8s  %-28s %4s %8s  %s" sram pin latency regs reg_min reg_max branch regs skew verdict
+line "%-42s %-6s %8s %4s %8s %8s  %-28s %4s %8s %8s  %s" sram pin latency regs reg_min reg_max branch regs skew limit verdict
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 if {![llength $srams]} {
   fail "no SRAM in the chip netlist"
@@ -262,7 +311,7 @@ foreach sram $srams {
     }
     set skew [tcl::mathfunc::max 0.0 {*}[lmap register $shared { expr {abs([latency $register] - $sram_latency)} }]]
     set gated [llength [lmap register $shared { expr {[llength [clock_gate_of $register]] ? 1 : [continue]} }]]
-    set limit [expr {$gated ? $gated_limit : $skew_limit}]
+    set limit [expr {$gated ? [gated_window $pin $registers] : $skew_limit}]
     set verdict [expr {$gated ? "ok, gated" : "ok"}]
     if {![llength $shared]} {
       set verdict "off branch"
@@ -271,15 +320,16 @@ foreach sram $srams {
       set verdict skew
       fail [format "%s is %.3f ns from its output registers on %s (limit %.3f)" [name $pin] $skew $branch $limit]
     }
-    line "%-42s %-6s %8.3f %4d %8.3f %8.3f  %-28s %4d %8.3f  %s" [name $sram] [get_name $pin] $sram_latency \
-      [llength $registers] $low $high $branch [llength $shared] $skew $verdict
+    line "%-42s %-6s %8.3f %4d %8.3f %8.3f  %-28s %4d %8.3f %8.3f  %s" [name $sram] [get_name $pin] $sram_latency \
+      [llength $registers] $low $high $branch [llength $shared] $skew $limit $verdict
   }
 }
 line ""
 line "reg_min and reg_max are the output registers' latency less the SRAM pin's."
 line "branch is the net above the SRAM's clock buffer, regs the output registers whose"
 line "leaf buffer or clock gate hangs on it too, and skew the largest difference to those"
-line "%s" [format "registers (limit %.3f ns, or %.3f ns behind a clock gate)." $skew_limit $gated_limit]
+line "%s" [format "registers (limit %.3f ns, or behind a clock gate the SRAM's clock to output x %.2f" $skew_limit $early_derate]
+line "%s" [format "less the register's hold time and %.3f ns of hold uncertainty, in column limit)." $hold_uncertainty]
 if {[llength $sram_pins]} {
   lassign [spread $sram_pins] low high skew
   line "%-34s %6d %8.3f %8.3f %8.3f" "SRAM clock pins" [llength $sram_pins] $low $high $skew

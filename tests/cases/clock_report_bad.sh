@@ -83,9 +83,21 @@ output=$(CHIP_RUN=$work/run CHANNEL_RUN=$channel_run SIGNOFF_CORNER=$corner CLOC
     sta -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl 2>&1)
 status=$?
 echo "$output" | grep -E "^(PASS|FAIL)  "
-if [ "$status" -ne 0 ] && grep -qE "^FAIL  clock_report  $corner  .*/A_CLK is clocked through clock gate " <<<"$output"; then
-    echo "PASS  clock_report_bad  the gated clock pin failed"
+if [ "$status" -eq 0 ] || ! grep -qE "^FAIL  clock_report  $corner  .*/A_CLK is clocked through clock gate " <<<"$output"; then
+    echo "FAIL  clock_report_bad  exit status $status, no gated-clock failure"
+    exit 1
+fi
+echo "PASS  clock_report_bad  the gated clock pin failed"
+
+# The unchanged netlist with a hold uncertainty of 6 ns, which closes every
+# gated SRAM's hold window at this corner (4.9 to 5.1 ns on S18)
+output=$(CHIP_RUN=$chip_run CHANNEL_RUN=$channel_run SIGNOFF_CORNER=$corner CLOCK_OUT=$work \
+    CLOCK_REPORT_HOLD_UNCERTAINTY=6.0 sta -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl 2>&1)
+status=$?
+echo "$output" | grep -E "^(PASS|FAIL)  "
+if [ "$status" -ne 0 ] && grep -qE "^FAIL  clock_report  $corner  .*_CLK is .* ns from its output registers on .*\(limit -" <<<"$output"; then
+    echo "PASS  clock_report_bad  the closed hold window failed"
     exit 0
 fi
-echo "FAIL  clock_report_bad  exit status $status, no gated-clock failure"
+echo "FAIL  clock_report_bad  exit status $status, no hold-window failure"
 exit 1

@@ -12,6 +12,21 @@ if [ ! -f "$chip/power/instances.tsv" ] || [ ! -f "$channel/power/instances.tsv"
     echo "FAIL  power_breakdown_bad  cannot read $chip or $channel"
     exit 1
 fi
+# The links below are made in a folder of their own, so the paths are absolute
+chip=$(realpath "$chip")
+channel=$(realpath "$channel")
+# Sign-off's own total, which a cut table no longer reaches
+total=$("$python" -c '
+import json, sys
+report = json.load(open(sys.argv[1]))
+value = report["checks"]["power"]["figures"]["power_mw"]["value"]
+print(f"{value:.4f}")
+' "$chip/report.json")
+if [ -z "$total" ]; then
+    echo "FAIL  power_breakdown_bad  no power_mw in $chip/report.json"
+    exit 1
+fi
+pattern_total=${total//./\\.}
 work=$(mktemp -d)
 missed=0
 
@@ -46,7 +61,7 @@ expect ".*instances.tsv:[0-9]*: \(total is not\|[0-9] fields\)" \
 
 folder cut_rows
 head -n 60000 "$chip/power/instances.tsv" >"$work/cut_rows/power/instances.tsv"
-expect "breakdown adds up to [0-9.]* mW, sign-off power_mw is 45.571[0-9] mW" \
+expect "breakdown adds up to [0-9.]* mW, sign-off power_mw is $pattern_total mW" \
     "$python" scripts/power_breakdown.py "$work/cut_rows" "$channel" "$work/cut_rows.txt"
 
 # A table without its total column
