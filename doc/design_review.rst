@@ -221,11 +221,14 @@ layout when the record of run 012 was written.
      - medium
      - The capture bench lowers SCAN_EN with CLK low and keeps CLK low for
        20 ns before the capture edge, so every latch takes its functional
-       enable. Per-gate counts of open captures are not reported, since the
-       capture bench is locked.
-     - Capture check of S18 (every scan flop, gated ones included).
-       Decoded-enable gates are covered by the gating proof and by sign-off
-       gate simulation. Listed as open in runs/012.
+       enable. The capture check counts each gate's open captures from its
+       cell model and fails on a gate that never opens, and it adds two
+       seeds solved to load the six decoded enables that a random state
+       seldom sets.
+     - Capture check on S18's netlists: 41 of 41 gates open in 1 to 6 of 6
+       captures. ``tests/cases/scan_capture_gates_bad.sh`` fails on counts
+       of 0, missing and unparsed count lines and a gate that opens
+       otherwise than in the RTL.
    * - G5
      - Hold in capture into gated groups from the tck and sclk domains,
        which run on clk through the root muxes in the test modes.

@@ -219,6 +219,25 @@ capture check simulates the gates from their cell function and compares
 every scan flop, gated ones included, with the RTL clocked once from the
 same state.
 
+The gate model also counts each gate's capture edges and those taken with
+its latch open, and the check fails if a gate of either netlist never opens
+or opens otherwise than its RTL instance. Enables that are the AND of several
+register bits (six of them, up to 15 bits for the sequencer's pass record)
+seldom come true in a random state, so the check adds seeds solved from the
+bench's linear pattern source that load them, and on the final netlists of
+S18 it gave the following result.
+
+==================================== ====================================
+item                                 S18, 4 random and 2 directed seeds
+==================================== ====================================
+gates                                41 (37 chip, 4 channel)
+capture edges per gate               6
+open captures per gate               1 fewest, 6 most
+gates never open                     none
+gates open in a directed seed only   4 (host interface request and read
+                                     result, probe address, pass record)
+==================================== ====================================
+
 ``tests/gating/prove.sh`` proves that each of the eight units that gained
 gates equals its ungated release 1.3 RTL at every output and in every cycle
 from reset, with SCAN_EN at 0, by 4-induction in SymbiYosys. Each gate is

@@ -87,6 +87,7 @@ step power-bad        "$PYTHON_EXE" tests/cases/check_power_bad.py \
     --chip build/signoff/chip-full --channel build/signoff/channel-full
 step latency-bad      env LATENCY_RUN=build/signoff/chip-full tests/cases/check_latency_bad.sh
 step scan-capture-bad openroad -no_init -exit tests/cases/scan_capture_bad.tcl
+step scan-capture-gates-bad tests/cases/scan_capture_gates_bad.sh
 step scan-lockup-bad  openroad -no_init -exit tests/cases/scan_lockup_bad.tcl
 step pad-list-bad     openroad -python -no_init -no_splash -exit tests/cases/pad_list_bad.py
 step spare-list-bad   openroad -python -no_init -no_splash -exit tests/cases/spare_list_bad.py
