@@ -147,7 +147,7 @@ SETTINGS_hold      := SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS WIRE_MODEL
 SETTINGS_droute    := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL GROUTE_REPAIR GROUTE_ARGS \
                       SETUP_MARGIN HOLD_MARGIN
 SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL ECO_ROUNDS \
-                      ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT
+                      ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW
 SETTINGS_stream    := CELL_GDS FILL_LAYERS FILL_EDGE FILL_ORIGIN_STEPS $(STREAM_SETTINGS)
 
 FORCE:
@@ -222,7 +222,7 @@ $(B)/5_route.odb: $(B)/4_hold.odb $(B)/droute.stamp
 $(B)/6_final.odb: $(B)/5_route.odb $(B)/eco.stamp
 	cp $(B)/5_route.odb $(B)/6_eco.odb
 	cp $(B)/reports/5_route_drc.rpt $(B)/reports/6_route_drc.rpt
-	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt
+	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt $(B)/6_eco_clock_pins.txt
 	: > $(B)/logs/6_eco.log
 	rounds=0; \
 	while :; do \

@@ -115,6 +115,7 @@ export CTS_SINK_REACH      := 0
 export CTS_FANOUT_SPLIT    := 0
 export ECO_STAGE_SLEW      := 0
 export ECO_CLOCK_FANOUT    := 0
+export ECO_CLOCK_SLEW      := 0
 export CELL_GDS            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # ----------------------------------------------------------------------------

@@ -187,6 +187,10 @@ export CLOCK_SINK_REACH    := 300
 export ECO_STAGE_SLEW      := 0.6
 # A clock buffer over the Liberty fanout limit asks for a round.
 export ECO_CLOCK_FANOUT    := 8
+# A register clock pin over this slew at slow gets a buffer beside it. At
+# slow the chip's clock slews run 1.41 times those at typ (S18), so 0.20 ns
+# keeps sign-off's 150 ps at typ with 8 ps to spare.
+export ECO_CLOCK_SLEW      := 0.20
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -272,9 +272,29 @@ if { $step eq "check" } {
       }
     }
   }
-  puts "Antenna nets: $antenna_nets, pins over slew or load: $electrical_pins, clock buffers over fanout: $clock_fanout"
+  # Register clock pins over ECO_CLOCK_SLEW at slow, listed for the next
+  # round. In S20 a branch buffer of the sclk tree left 181 ps at typ (0.255
+  # ns at slow) on a register 156 um from it, which the tree step had found
+  # within its 150 um before legalizing.
+  set slow_clock_pins {}
+  if { $::env(ECO_CLOCK_SLEW) > 0 } {
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $::env(ECO_CLOCK_SLEW) } {
+        lappend slow_clock_pins [get_full_name $pin]
+      }
+    }
+  }
+  set handle [open $build/6_eco_clock_pins.txt w]
+  foreach pin [lsort $slow_clock_pins] {
+    puts $handle $pin
+  }
+  close $handle
+  puts "Antenna nets: $antenna_nets, pins over slew or load: $electrical_pins, clock buffers over fanout: $clock_fanout,\
+    register clock pins over slew: [llength $slow_clock_pins]"
   set handle [open $status_file w]
-  puts $handle [expr { $setup < 0 || $hold < 0 || $antenna_nets > 0 || $electrical_pins > 0 || $clock_fanout > 0 ? "unmet" : "met" }]
+  puts $handle [expr { $setup < 0 || $hold < 0 || $antenna_nets > 0 || $electrical_pins > 0 || $clock_fanout > 0
+                       || [llength $slow_clock_pins] > 0 ? "unmet" : "met" }]
   close $handle
   report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 \
     > $reports/6_eco_setup.rpt
@@ -343,6 +363,33 @@ if { $step in {repair test} } {
     }
     puts "Buffers for electrical misses and slow stages: [drive_nets $nets sg13g2_buf_8]"
     buffer_far_clock_sinks $::env(CLOCK_SINK_REACH) [lindex $::env(CTS_BUFFERS) end] clkload
+    # A register clock pin over the slew limit gets a buffer of its own
+    # beside it, driven from its old net
+    set file $build/6_eco_clock_pins.txt
+    set buffered 0
+    if { [file exists $file] } {
+      set handle [open $file]
+      set listed [split [string trim [read $handle]] "\n"]
+      close $handle
+      foreach name $listed {
+        set pin [get_pins -quiet $name]
+        if { $pin eq "" } {
+          puts "Clock pin $name no longer exists, left"
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        if { !$found } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(CTS_SINK_BUFFER) -load_pins [list $pin] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name clkslew_[[$iterm getInst] getName] -net_name clkslew_net
+        incr buffered
+      }
+    }
+    puts "Buffers for register clock pins over slew: $buffered"
     if { $::env(ECO_CLOCK_FANOUT) > 0 } {
       split_clock_fanout $::env(ECO_CLOCK_FANOUT) [lindex $::env(CTS_BUFFERS) end] clkbuf_ecosplit
     }
