@@ -188,6 +188,35 @@ the chip's clock buffers from 14.58 to 11.45 mW and a channel's from 1.42 to
 10.11 mW at the chip but left hold at -0.161 ns after repair, so they are
 not used.
 
+Three steps follow the tree builder at the chip (``flow/scripts/clock_sinks.tcl``,
+settings in ``flow/chip.mk``):
+
+- The leaves of the top tree drive no register. They drive the clock gates,
+  the channel blocks, the SRAMs' branch buffers and the clock muxes of sclk
+  and tck, a few sinks up to 750 um apart. As sg13g2_buf_4 they left up to
+  0.69 ns of slew at the gates' clock pins at the slow corner on layout S18,
+  which made each gate switch late. They are sg13g2_buf_16
+  (CTS_TOP_LEAF_BUFFER), twelve cells in all.
+- Registers further than 150 um from their clock buffer get a buffer of their
+  own (CTS_SINK_REACH), one for each group of such registers within 150 um of
+  each other. On S18 a branch of the sclk tree drove two registers 180 um away,
+  with 171 ps of clock slew at typ against the 150 ps limit.
+- A clock buffer that drives more than eight loads, the Liberty fanout limit,
+  has its loads split among buffers of eight or fewer (CTS_FANOUT_SPLIT). The
+  H-tree below the estimator's input gate collapsed on S18, and its root drove
+  all sixteen of its level-four buffers.
+
+On S18's placement, these steps leave no register clock pin over 0.15 ns of
+slew at the slow corner by the placement estimate (26 pins over, gate pins
+included, before), and the gates' clock slew at the slowest falls from 0.54
+to 0.26 ns. Setup and hold after the tree's repair are unchanged (+0.369 ns
+and +0.073 ns).
+
+Legalization can still move a register beyond that reach. The ECO rounds
+therefore give every register clock pin with more than 0.20 ns of slew at the
+slow corner a buffer beside its register. Slews at slow run about 1.41 times
+those at typ on this chip, so 0.20 ns keeps the 150 ps limit at typ.
+
 3. Resets
 =========
 

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 012-release-1.4.rst : runs T4, S17, S18 and T5, the power recovery respin
+.. 012-release-1.4.rst : runs T4 to T9, S17 to S20, the power recovery respin
 .. ===========================================================================
 
 ==========================================================
-Run 012: release 1.4, power recovery respin, T4 to T5
+Run 012: release 1.4, power recovery respin, T4 to T9
 ==========================================================
 
 Release 1.4 keeps the function, pads, outline, floorplan, power grid, spare
@@ -20,6 +20,13 @@ S18    chip      304f651     release run: synthesis to route at 622a60e, from em
                              the ECO stage and all after it again at 304f651
 T5     chip      (work tree) the ECO stage of S18 again, from S18's routed database,
                              with the retried setup repair and the earlier delay cells
+T6     both      b189c27     the new tree steps from the tree stage, stopped in routing
+T7     chip      b189c27     the same on S17's channel, stopped in routing
+T8     chip      b189c27     the new ECO stage alone, from S18's routed database
+S19    channel   96189f4     second release run, from an empty build
+S20    chip      96189f4     second release run, from an empty build
+T9     chip      d0417c9     the ECO stage with the clock pin buffers, from S20's final
+                             database
 =====  ========  ==========  ==========================================================
 
 1. Where the power went in 1.3
@@ -214,39 +221,175 @@ no stage of 1.4 depends on a session's memory layout.
 
 Build B's flow took 15,085 s of wall time beside the release run.
 
-5. Open
+The second release run (section 5.1) and its build B
+(``/var/cache/organdyne-fin-c`` and ``-fin-d``) ran from empty build folders
+at 96189f4 with six flow threads, side by side, and again 35 of 35 stage
+outputs are equal (``runs/stage_checksums.txt`` now holds this comparison).
+Build B's flow took 11,493 s.
+
+5. Closing S18's misses
+=======================
+
+S18's reports and its databases gave one cause for each miss:
+
+* The leaves of the clock's top tree were sg13g2_buf_4, like every leaf, but
+  they drive the 37 gates, the four channel blocks, the SRAMs' branch
+  buffers and the clock muxes, up to 750 um apart. At the slow corner the
+  gates' clock pins saw up to 0.69 ns of slew (``u_bank5.u_gate_read_data``),
+  each gate switched late, and the gated SRAM offsets of the clock report
+  reached 0.85 ns.
+* The 171 ps of sclk slew came from one branch buffer of the sclk tree,
+  ``clkbuf_5_0_0_u_core.sclk_root``, driving two registers 180 um away
+  besides its five near ones.
+* The fanout of 16 was the root of the H-tree under the estimator's input
+  gate, which collapsed to a single level of 16 buffers.
+* The setup miss ran through an sg13g2_a22oi_1 driving 88 fF (1.15 ns of
+  slew). The ECO's setup repair sized and swapped pins on nets whose
+  parasitics it had just dropped (EST-0027), so each round judged the path
+  met while the next extraction did not.
+* The recovery miss in shift and capture ran from RST_N through the sclk
+  reset bypass (sg13g2_mux2_1 driving 267 fF, 1.40 ns) and an sg13g2_buf_1
+  driving 187 fF (1.44 ns). The ECO checked only func, and the placement
+  estimate of the test modes had +0.401 ns.
+
+Commit b189c27 adds three steps after the tree builder
+(``flow/scripts/clock_sinks.tcl``): the top tree's leaves become
+sg13g2_buf_16, registers more than 150 um from their buffer get buffers of
+their own by group, and a clock buffer over eight loads has its loads split.
+On S18's placement they left no register clock pin over 0.15 ns of slew at
+slow by the estimate, against 26 pins before, and took the gates' worst
+clock slew from 0.54 to 0.26 ns, with setup and hold after repair unchanged.
+In the ECO, each round now checks setup in shift and capture as well as
+func, from the same extraction, and every data stage on a missing path
+whose slew exceeds 0.6 ns at slow gets a strong buffer beside its driver.
+Commit 96189f4 derives the clock report's limit for a gated SRAM from the
+SRAM's clock to output and its register's hold check at each corner (4.9
+to 5.1 ns at slow and 1.78 to 1.85 ns at fast on S18, against the fixed
+0.600 ns), and makes the power breakdown's failing case read the run it is
+given. On S18 the clock report then passes at both corners, and the failing
+case catches all three bad tables.
+
+Trial T8 ran the ECO stage of b189c27 alone on a copy of S18's routed
+database, and was stopped in its third round to leave the cores to the
+release run:
+
+========== ============== ============== ====================================
+check      func setup     shift, capture repair that followed
+           / hold (ns)    setup / hold
+========== ============== ============== ====================================
+routed     -1.182/-0.045  -0.350/-0.045  117 strong buffers (11 func and 4
+                                         test-mode slow stages), 2 far-sink
+                                         and 2 split clock buffers, 8 delay
+                                         cells
+round 1    -0.648/+0.025  +0.258/-0.028  7 strong buffers, 5 cells resized
+round 2    +0.161/+0.039  +0.255/-0.029  1 strong buffer for the last pin over
+                                         its slew limit, stopped while routing
+========== ============== ============== ====================================
+
+The recovery miss closed in the first round. Round 1's new func miss ran
+from ``u_seq.pass_start`` through a strong buffer that drove 826 fF, most of
+it a channel's ``rep_start`` pin, and round 2's sizing closed it. Hold in
+the test modes is left to the test steps after the rounds, as in S18.
+Trials T6 and T7, the whole flow at b189c27 from the tree stage, were
+stopped before routing ended and gave no result beyond the tree stage (the
+channel's tree, hold and routed databases of T6 equal S17's).
+
+5.1 Second release run (S19, S20)
+---------------------------------
+
+``make signoff`` ran from an empty build in a fresh clone at 96189f4 with six
+flow threads, and build B beside it in another fresh clone at the same
+commit (``make chip-final``). The channel's flow and views equal S17's. The
+chip's tree step resized 12 top-tree leaves to sg13g2_buf_16, gave 36 far
+registers 27 buffers and split the estimator's input root, and left setup at
++0.369 ns and hold at +0.073 ns, as in S18. Detailed routing took 5,560 s.
+The ECO rounds gave:
+
+========== ============== ============== ====================================
+check      func setup     shift, capture repair that followed
+           / hold (ns)    setup / hold
+========== ============== ============== ====================================
+routed     -1.701/-0.065  -0.094/-0.100  114 strong buffers (8 func and 2
+                                         test-mode slow stages), 12 cells
+                                         resized, 41 delay cells
+round 1    -0.042/-0.095  +1.161/-0.099  12 strong buffers, 15 delay cells
+round 2    +0.055/-0.078  +1.157/-0.098  2 strong buffers, 1 delay cell
+round 3    +0.055/+0.034  +1.149/-0.097  shift: 49 delay cells, 2 hold
+                                         buffers; capture then met
+========== ============== ============== ====================================
+
+The routed miss of -1.701 ns was the carrier NCO again, through an
+sg13g2_nor4_1 at 2.20 ns and an sg13g2_o21ai_1 at 1.41 ns, both on the slow
+stage list of the first round. The flow's final report gives setup
++0.047 ns and hold +0.034 ns.
+
+S19's whole ``signoff run`` gave SIGNOFF PASS, 28 passed. S20's gave
+SIGNOFF FAIL, 27 passed, failed: clocks, open: routing and electrical (the
+two standing rows). The one miss is clock slew at typ, 181.5 ps on
+``u_capture.slot0[60]`` and one more register clock pin against 150 ps.
+That register sits 156 um from its sclk branch buffer
+(``clkbuf_5_28_0_u_core.sclk_root``, sg13g2_buf_8), within the tree step's
+150 um reach when it ran and beyond it after legalization. Commit d0417c9
+adds a step to the ECO rounds that counts register clock pins over 0.20 ns
+of slew at slow as a miss and gives each a buffer beside its register.
+
+The table compares S20 with release 1.3 and with S18.
+
+================================ ============== ============== ==============
+figure (sign-off)                1.3 (S14)      1.4 (S18)      1.4 (S20)
+================================ ============== ============== ==============
+power, workload, typ             45.57 mW       22.38 mW       **22.68 mW**
+  clock network (chip's own)     15.05 mW       4.38 mW        4.67 mW
+  registers (chip's own)         14.97 mW       3.88 mW        3.88 mW
+  combinational                  0.22 mW        0.24 mW        0.24 mW
+  four channels                  15.26 mW       13.81 mW       13.81 mW
+setup, func, slow                +0.340 ns      -0.229 ns      +0.047 ns
+setup, shift and capture, slow   +0.631 ns      -0.355 ns      +1.144 ns
+hold, worst (fast)               +0.022 ns      +0.031 ns      +0.025 ns
+hold, func (fast)                +0.031 ns      +0.040 ns      +0.034 ns
+cell area                        416,218 um2    429,162 um2    428,712 um2
+synthesized cells (chip)         13,849         13,776         13,776
+wire length                      2.687 m        2.881 m        2.899 m
+IR drop                          0.47%          0.18%          0.17%
+clock slew (typ)                 98.9 ps        170.6 ps       181.5 ps
+clock latency / skew (slow)      2.859/1.554 ns 2.926/1.964 ns 2.806/2.127 ns
+clock gates (chip's own)         0              37             37
+================================ ============== ============== ==============
+
+The top-tree leaves cost 0.29 mW of clock power against S18. Against 1.3,
+S20 gives up 0.293 ns of func setup, none in the test modes, and 82.6 ps of
+clock slew, and hold gains 3 ps. The gated SRAMs are 0.59 to 0.94 ns ahead of
+their output registers at slow, against hold windows of 4.92 to 5.10 ns, and
+0.26 to 0.39 ns at fast against 1.78 to 1.85 ns. The power breakdown of S20
+is in ``runs/power_breakdown_1.4.txt``.
+
+6. Open
 =======
 
-* The chip's setup, recovery, clock slew and fanout misses of section 3.2.
-  The setup repair that stopped has a fix at 21db485 (trial T5, two rounds
-  only). The recovery and slew misses are new in the test modes and the sclk
-  domain and have not been analysed beyond their reports.
-* A run of the whole flow at 21db485 or later, from empty, with its own
-  sign-off of both levels.
-* Of the project checks of ``make signoff`` on S18's layouts, the floorplan
-  check, scan shift through all four chains and the four-state reset check
-  pass. Flat timing fails where sign-off does: func setup -0.229 ns and
-  recovery -0.355 ns in shift and capture at slow, with every typ and fast
-  session met (func hold at fast +0.005 ns). The clock report passes at
-  fast and fails at slow: the nine SRAMs whose output registers are gated
-  are 0.626 to 0.848 ns ahead of those registers, against the report's own
-  limit of 0.600 ns for a gated branch. That offset only adds setup slack to
-  the read stage, and hold at the fast corner is met, but the limit was set
-  before any gated layout existed and the miss stands until it is analysed.
-  Power (drop shares at most 0.164% together, supply segments), latency
-  (every read stage of every bank), scan capture (7,635 of 7,635 flops
-  compared, gated ones included, 0 differ), the pad, keep-out, scan and
-  spare lists (0 spares in use), decap (0.130 nF a channel, 2.833 nF at the
-  chip), path excerpts, load shares, the E3 and E6 tests (e6_scan on the
-  routed channel included), the gating proof and the power breakdown all
-  pass, and so do the failing cases of the floorplan, scan shift and
-  four-state checks and the other failing cases but one.
-  ``make signoff`` ended with 36 of 40 steps passed, after 331 minutes of
-  wall time from its start at 622a60e. The four failed steps are S17's and
-  S18's sign-off, flat timing, and the power breakdown's failing case,
-  which was written against release 1.3's sign-off folder: it expects 1.3's
-  45.571 mW and copies too little of the folder, so on S18 it stopped on a
-  missing report.json and caught none of its three bad inputs. That test
-  is a listed miss until it is rewritten for the run it reads.
-* Capture through gates whose enable decodes a host address (design
-  review G4) and the surviving mutant ``u_seq.rep_addr`` without reset.
+* S20's clock slew miss (section 5.1). Trial T9 ran the ECO stage of
+  d0417c9 on a copy of S20's final database: its check found 4 register
+  clock pins over 0.20 ns at slow, one round buffered them (4 nets routed
+  again), and the next check found none, with func setup +0.047 ns and hold
+  +0.034 ns and the test modes at +1.143 ns and +0.030 ns. A partial
+  ``signoff run --only slack,clocks,electrical`` on T9's layout passes
+  slack (57 of 57, setup +0.047 ns, hold +0.030 ns) and clocks (21 of 21,
+  worst clock slew 116.5 ps at typ), and leaves electrical open on the TDO
+  pad row alone. It is no sign-off: DRC, LVS, power and the other checks
+  did not run on T9's layout.
+* A release run at d0417c9 or later, from an empty build, with its own
+  sign-off of both levels. T9 started from S20's final database, whereas
+  the ECO stage of such a run starts from the routed one.
+* ``make signoff`` at 96189f4 ended with 39 of 40 steps passed after
+  15,069 s (251 minutes) of wall time; the one failed step is S20's
+  sign-off. Flat timing passes in every mode and corner (func setup
+  +0.047 ns and hold +0.027 ns at fast), and the clock report passes at both
+  corners with the derived limits. Floorplan, scan shift, xcheck, power,
+  latency, scan capture (7,635 of 7,635 flops), the pad, keep-out, scan and
+  spare lists, decap, path excerpts, load shares, the E3 and E6 tests, the
+  gating proof, the power breakdown and every failing case pass. The gate
+  counts of the scan capture check (7c87a8c) came after that commit and ran
+  separately on S20's final netlists: 41 of 41 gates open in 1 to 6 of 6
+  captures, and scan_capture_gates_bad fails on all four of its bad inputs.
+* The surviving mutant ``u_seq.rep_addr`` without reset (S18 and S20).
+  Design review G4, capture through gates whose enable decodes several
+  register bits, is closed on S18's and S20's netlists.

@@ -384,6 +384,33 @@ folder.
      - --
      - --
      - --
+   * - T8
+     - chip
+     - S18 ECO again, round 2
+     - +0.161
+     - --
+     - +0.039 fast
+     - --
+     - --
+     - --
+   * - S19
+     - channel
+     - 1.4, sign-off
+     - +0.101
+     - 0.000
+     - +0.058 fast
+     - 0 global
+     - 0 (deck)
+     - 168,153
+   * - S20
+     - chip
+     - 1.4, sign-off
+     - +0.047
+     - 0.000
+     - +0.025 shift
+     - 0 global
+     - 0 (deck)
+     - 428,712
 
 Records:
 
@@ -407,8 +434,9 @@ Records:
   release 1.2, and S12, a trial of the E3 fix on S10's channel.
 * 011-release-1.3.rst: S13 to S16, the run for releases 1.2 and 1.3 with the
   E3 fix, its spares, E3 runs and base-layer XOR.
-* 012-release-1.4.rst: T4, S17, S18 and T5, the power recovery respin with
-  clock gating, errata E3 and E6 in the RTL, and the two builds' checksums.
+* 012-release-1.4.rst: T4 to T9 and S17 to S20, the power recovery respin
+  with clock gating, errata E3 and E6 in the RTL, the closure of S18's
+  misses and the two builds' checksums.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -425,7 +453,9 @@ the E3 fix on S13's channel and S16 the chip with it. T4 ran at b5c392a in an ow
 from synthesis, with release 1.3's channel views. S17 and S18 ran at
 622a60e from an empty build through detailed route and went on at 304f651
 from their own routed databases (run 012), and T5 is S18's ECO stage again
-at 21db485. From R2
+at 21db485. T6 and T7 ran at b189c27 from the tree stage and were stopped
+in routing, and T8 is S18's ECO stage again at b189c27. S19 and S20 ran at
+96189f4 from an empty build, and T9 is S20's ECO stage again at d0417c9. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -434,6 +464,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S14) and channel_final.png (S8, equal to S13's layout)
+report. The layout pictures chip_final.png (S20) and channel_final.png (S19)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

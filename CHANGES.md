@@ -7,10 +7,11 @@ Each release is named by its commit. The repository carries no tags.
 Release 1.4 is the power recovery respin: the same function, pads, outline,
 floorplan, power grid, spare cells and decap, with clock gating and smaller
 clock tree leaves, and with errata E3 and E6 fixed in the RTL. Its record is
-runs/012-release-1.4.rst. Its run (S17, S18) gives the channel SIGNOFF PASS
-(S17R) and the chip 22.38 mW against the 41.0 mW goal (1.3: 45.57 mW), but
-the chip is not signed off: SIGNOFF FAIL on setup (-0.229 ns), recovery in
-the test modes, clock slew and one fanout (see the README's open items).
+runs/012-release-1.4.rst. Its second run (S19, S20, at 96189f4) gives the
+channel SIGNOFF PASS and the chip 22.68 mW against the 41.0 mW goal (1.3:
+45.57 mW), with setup, hold, recovery and fanout met, but the chip is not
+signed off: SIGNOFF FAIL on clock slew at two register clock pins (181.5 ps
+against 150 ps), besides its two standing rows.
 
 - 37 clock gates (obb_clock_gate, sg13g2_slgcp_1 with SCAN_EN as test
   enable) hold 2,035 of the chip's 3,075 flip-flops, each opened by exactly
@@ -30,6 +31,22 @@ the test modes, clock slew and one fanout (see the README's open items).
 - ECO rounds put a delay cell ahead of any hold endpoint that repair leaves,
   and repeat a setup repair that stops on the incremental routes without
   buffering.
+- After the tree builder, the chip's top-tree leaves, which drive the gates,
+  the channels, the SRAM branch buffers and the clock muxes, become
+  sg13g2_buf_16, registers more than 150 um from their clock buffer get
+  buffers of their own, and a clock buffer over eight loads has its loads
+  split (flow/scripts/clock_sinks.tcl, b189c27).
+- Each ECO round checks setup in shift and capture as well as func, and
+  puts a strong buffer beside the driver of every data stage over 0.6 ns of
+  slew on a missing path (b189c27).
+- The clock report's limit for an SRAM behind a gate is the hold window of
+  its read stage at each corner, from the SRAM's clock to output and its
+  register's hold check, instead of a fixed 0.600 ns (96189f4).
+- The ECO rounds give every register clock pin over 0.20 ns of slew at slow
+  a buffer beside its register (d0417c9, trial T9 only).
+- The scan capture check counts each gate's open captures, fails on a gate
+  that never opens, and loads the six decoded enables with seeds solved for
+  them (7c87a8c).
 - New project checks: scripts/power_breakdown.py, tests/load_share/run.sh,
   scripts/stage_checksums.py, tests/e3, tests/e6 and tests/gating, each with
   its failing case, and the clock report's gate table.

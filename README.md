@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S18)](runs/chip_final.png)
+![Routed chip (run S20)](runs/chip_final.png)
 
-The picture shows the routed chip of run S18 (release 1.4) with its seal ring (fill left
+The picture shows the routed chip of run S20 (release 1.4) with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -27,9 +27,9 @@ lives in the RTL, so 1.3 is built only from 8341a75.
 
 Release 1.4, the power recovery respin with clock gating and errata E3 and
 E6 fixed in the RTL, is in progress (record runs/012-release-1.4.rst). Its
-release run S17 and S18 built both levels from an empty build at 622a60e
-through detailed route and finished from its own routed database at
-304f651:
+second release run, S19 (channel) and S20 (chip), ran `make signoff` from an
+empty build at 96189f4. The chip misses only the clock slew limit, on two
+register clock pins, besides its two standing rows:
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -37,8 +37,12 @@ through detailed route and finished from its own routed database at
 | 1.2 | chip | SIGNOFF OPEN (S14), not signed off | TDO pad load; routing layer (tool) |
 | 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
 | 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
-| 1.4 | channel | **SIGNOFF PASS** (S17R, 29 passed) | none; S17 itself failed only `rebuilt` on 1.3's constraint views (befd353 commits the built ones) |
-| 1.4 | chip | SIGNOFF FAIL (S18, 25 passed), not signed off | setup at slow -0.229 ns (func, 2 endpoints) and recovery -0.355 ns (shift and capture, RST_N, 8 endpoints); clock slew 170.6 ps on 6 sclk pins; fanout 16 on one gated subtree's root buffer; TDO pad load; routing layer (tool); `rebuilt` and `levels` only for views now committed and S17 |
+| 1.4 | channel | **SIGNOFF PASS** (S19, 28 passed; S17R before it) | none |
+| 1.4 | chip | SIGNOFF FAIL (S20, 27 passed), not signed off | clock slew 181.5 ps at typ on 2 register clock pins (150 ps); TDO pad load; routing layer (tool) |
+
+The first release run (S17, S18 at 622a60e and 304f651) left the chip at
+SIGNOFF FAIL on setup, recovery in the test modes, clock slew and one
+fanout. Runs S19 and S20 carry the fixes of run 012, section 5.
 
 ## RTL freeze
 
@@ -54,29 +58,28 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S17 is the channel's and S18 the chip's release 1.4 run
-(section Status), S17R the channel's sign-off again on the same layout with
-its constraint views committed, and the project checks ran on their layouts
-in the same run. Release 1.3's figures (S13 to S16) are in
+runs/README.rst. S19 is the channel's and S20 the chip's second release
+1.4 run (section Status), and the project checks ran on their layouts in the
+same run. Release 1.3's figures (S13 to S16) are in
 runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.38 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S18, S17 |
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S17, S18 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S18 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S17, S18 |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S18, S17 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S17 |
-| chip setup, every mode, slow corner | slack >= 0 | **missed**: func -0.229 ns (2 endpoints, carrier NCO), recovery in shift and capture -0.355 ns (RST_N, 8 endpoints); typ and fast met | S18 |
-| chip hold, every mode and corner | slack >= 0 | +0.031 ns (fast, shift), +0.040 ns in func | S18 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.68 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S20, S19 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S19, S20 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S20 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S19, S20 |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S20, S19 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S19 |
+| chip setup, every mode, slow corner | slack >= 0 | +0.047 ns in func, +1.144 ns in shift and capture (recovery from RST_N) | S20 |
+| chip hold, every mode and corner | slack >= 0 | +0.025 ns (fast, shift), +0.034 ns in func | S20 |
 | clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
-| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S17, tests/e3, tests/e6 |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.18% | S17, S18 |
-| clock slew | at most 150 ps at typ | channel 79.3 ps; chip **170.6 ps, missed** on 6 sclk capture pins | S17, S18 |
-| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS 28 of 28) | S17, S18 |
-| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds equal | runs/stage_checksums.txt |
-| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S17, S18 |
+| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S19, tests/e3, tests/e6 |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.17% | S19, S20 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip **181.5 ps, missed** on 2 register clock pins (u_capture.slot0[60] the worst) | S19, S20 |
+| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS passed) | S19, S20 |
+| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds at 96189f4 equal | runs/stage_checksums.txt |
+| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S19, S20 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -157,35 +160,23 @@ map and the worst sign-off paths of each level.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its reason. Open at
-release 1.4:
+The two standing misses, TDO pad load and routing layers, stand in
+`signoff/pending` with their reasons. Open at release 1.4:
 
-- **Chip setup (S18):** two endpoints of the estimator's carrier NCO miss
-  setup by up to 0.229 ns at slow after the ECO rounds. The third round's
-  setup repair stopped with RSZ-0074 on the incremental global routes, and
-  the database of the second round stands. Commit 21db485 repeats such a
-  repair without buffering and puts delay cells in before hold repair. Trial
-  T5 ran it from S18's routed database for two rounds (setup -0.203 ns) and
-  was stopped before its third. No run of the whole flow at that commit has
-  been made.
-- **Chip sign-off of 1.4 (S18, SIGNOFF FAIL):** besides the setup miss
-  above, recovery from RST_N through the reset bypass misses by 0.355 ns in
-  shift and capture at slow on 8 capture-slot flops, the clock slew at typ
-  is 170.6 ps against 150 ps on 6 sclk flops of the capture slots, and one
-  root buffer of a gated subtree (u_estimator.input_clk) drives 16 sinks
-  against the fanout limit of 8. `rebuilt` failed on 1.3's func constraint
-  view (51f20c1 commits the built one) and `levels` on S17's verdict (S17R
-  passes). The power goal passes at 22.38 mW.
-- **Project checks on 1.4's layouts:** floorplan, scan shift and the
-  four-state reset check pass on S18. Flat timing fails with sign-off's
-  setup and recovery misses, and the clock report fails at slow, where the
-  nine gated SRAM branches put the SRAM 0.63 to 0.85 ns ahead of its output
-  registers against the report's own 0.600 ns limit. Power, latency, scan
-  capture (7,635 of 7,635 flops), the pad, keep-out, scan, spare and decap
-  lists, the errata tests and the gating proof pass on S18. `make signoff` ended
-  with 36 of 40 steps passed. Besides the two sign-offs and flat timing,
-  the power breakdown's failing case fails: it was written against 1.3's
-  sign-off folder and does not run on S18's (run 012, section 5).
+- **Chip clock slew (S20, SIGNOFF FAIL):** two register clock pins see up
+  to 181.5 ps at typ against 150 ps. The worst, `u_capture.slot0[60]`,
+  hangs 156 um from a branch buffer of the sclk tree, which the tree step
+  had within its 150 um reach before the registers were legalized. Setup,
+  recovery and fanout, S18's other misses, are met in S20. Commit d0417c9
+  gives every register clock pin over 0.20 ns at slow a buffer of its own in
+  the ECO rounds. Trial T9 ran that stage on S20's final database: one
+  round buffered 4 pins, and a partial sign-off of slack, clocks and
+  electrical on its layout gave a worst clock slew of 116.5 ps, setup
+  +0.047 ns and hold +0.030 ns (run 012, section 6). No release run has
+  been made at that commit.
+- **Project checks on S19 and S20:** `make signoff` at 96189f4 passed 39 of
+  its 40 steps in 251 minutes, every project check and failing case
+  included; the one failed step is S20's sign-off.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
@@ -193,11 +184,6 @@ release 1.4:
 - **Routing layers (tool):** the chip's ports sit on the bond pads'
   TopMetal2, where the package bonds and LVS labels the pins. The floorplan
   check's chip_layers item (0 signal nets on TopMetal2) stands in.
-- **Capture through decoded gates:** the capture check compares every gated
-  flop, but a random scan state seldom opens a gate whose enable decodes a
-  host address, and the locked capture bench gives no count per gate. The
-  gating proof and gate-level simulation cover those enables (design review
-  G4).
 - **Surviving mutant:** the chip's mutant run keeps one survivor,
   `u_core.u_seq.rep_addr` without its reset. The register is loaded at every
   pass start before any use and drives SRAM address pins only while the bank
