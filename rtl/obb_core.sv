@@ -278,6 +278,7 @@ module obb_core (
     .tck                (tck_root),
     .trst_n             (trst_n),
     .rst_pad_n          (rst_pad_n),
+    .test_mode          (test_mode),
     .host_update        (host_update),
     .status_update      (status_update),
     .dr_value           (dr_value),

@@ -6,6 +6,7 @@ module obb_hostif_tck (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        rst_pad_n,
+  input  logic        test_mode,
 
   input  logic        host_update,
   input  logic        status_update,
@@ -33,6 +34,9 @@ module obb_hostif_tck (
   input  logic [63:0] clk_rdata
 );
 
+  logic reset_mark_n;
+  logic reset_state_n;
+  logic power_clear_n;
   logic core_running;
   logic core_reset_seen;
   logic ack_synced;
@@ -44,18 +48,36 @@ module obb_hostif_tck (
   logic drop;
 
   // Core reset state
+  // RST_N clears the reset mark asynchronously and each TCK rise sets it, so a
+  // reset that falls between two TCK rises, or while TCK is stopped, still
+  // reaches the synchronizer at the next rise. This is the one tck flop that
+  // RST_N clears. In the test modes the synchronizer samples the pad, as the
+  // reset bypass does for the clk domain.
+  always_ff @(posedge tck or negedge rst_pad_n) begin
+    if (!rst_pad_n) begin
+      reset_mark_n <= 1'b0;
+    end else begin
+      reset_mark_n <= 1'b1;
+    end
+  end
+
+  assign reset_state_n = test_mode ? rst_pad_n : reset_mark_n;
+
   obb_sync u_reset_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     (rst_pad_n),
+    .d     (reset_state_n),
     .q     (core_running)
   );
 
   assign core_in_reset = !core_running;
 
+  // TRST_N also asserts core_in_reset, through the synchronizer's clear. It
+  // sets core_reset_seen, so that only RST_N makes a reset entry that drops and
+  // flags a pending access.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      core_reset_seen <= 1'b0;
+      core_reset_seen <= 1'b1;
     end else begin
       core_reset_seen <= core_in_reset;
     end
@@ -95,9 +117,16 @@ module obb_hostif_tck (
   assign drop = (launch_request && !launch) || (reset_entry && req_level);
 
   // Request level
-  // TRST_N and core_in_reset can only lower the request, which never starts an access.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // TRST_N alone does not clear the request asynchronously. It asserts
+  // core_in_reset at once, which lowers the request on the next TCK rise, so a
+  // request raised just before TRST_N stays high for at least the rest of that
+  // TCK period and the clk half sees it together with its synchronized TRST_N.
+  // Only RST_N and TRST_N low together, as at power-up, clear it
+  // asynchronously. Lowering the request never starts an access.
+  assign power_clear_n = trst_n | rst_pad_n;
+
+  always_ff @(posedge tck or negedge power_clear_n) begin
+    if (!power_clear_n) begin
       req_level <= 1'b0;
     end else if (core_in_reset) begin
       req_level <= 1'b0;

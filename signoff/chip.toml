@@ -111,10 +111,11 @@ reason = "scan data reaches only each chain head's first scan flop, which takes 
 
 # Resets
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["RST_N"]
-to     = ["u_core.u_hostif.u_tck_half.u_reset_sync.sync_meta*"]
-reason = "core reset state into the tck half as core_in_reset"
+to     = ["u_core.u_hostif.u_tck_half.reset_mark_n*"]
+modes  = ["func"]
+reason = "core reset state into the tck half. RST_N clears the reset mark, which the next TCK rise sets, and u_reset_sync takes the mark to core_in_reset"
 
 [[crossing]]
 scheme = "reset"
@@ -127,6 +128,13 @@ scheme = "synchroniser"
 from   = ["TRST_N"]
 to     = ["u_core.u_hostif.u_clk_half.u_trst_sync.sync_meta*"]
 reason = "TAP reset state into the clk half of the host crossing"
+
+[[crossing]]
+scheme = "other"
+from   = ["RST_N", "TRST_N"]
+to     = ["u_core.u_hostif.u_tck_half.req_level*"]
+modes  = ["func"]
+reason = "the request level is cleared asynchronously only when RST_N and TRST_N are both low, as at power-up. TRST_N alone asserts core_in_reset, which lowers the request on the next TCK rise, so the clk half sees a request raised just before TRST_N together with its synchronized TRST_N"
 
 [[crossing]]
 scheme = "other"
