@@ -115,7 +115,7 @@ in either order. The board should apply them as follows.
    operation and are tied low on an application board.
 2. Start CLK and TCK. RST_N must stay low for at least 400 ns with both
    running, because its release passes through a synchronizer in each domain
-   (specification, section 3.4).
+   (specification, section 3.4). SCLK need not run.
 3. Release TRST_N with TMS high. TRST_N needs at least 50 ns. It is released
    without a synchronizer, and TMS high keeps the controller in
    Test-Logic-Reset whichever TCK edge first sees the release. The
@@ -186,10 +186,12 @@ completed access with PENDING, DROPPED and CORE_IN_RESET as they stand. A
 read therefore takes two scans, with at least 10 TCK cycles from the
 Update-DR of the first to the Capture-DR of the second, and each scan can
 launch the next access while it returns the previous result. A captured
-PENDING = 1 means that the access before is still running, so the launch of
-the same scan will be dropped. A captured DROPPED = 1 means that an earlier
-launch was dropped. The host then clears DROPPED through the STATUS
-instruction (bit 1 at Update-DR) and repeats the access.
+PENDING = 1 means that the access before was still running at Capture-DR.
+The launch of the same scan is dropped, and sets DROPPED, only if it still
+runs at Update-DR, so the next capture's DROPPED tells whether to repeat it.
+A captured DROPPED = 1 means that an earlier launch was dropped. The host
+then clears DROPPED through the STATUS instruction (bit 1 at Update-DR) and
+repeats the access.
 
 A capture and a pass are programmed in the following order.
 

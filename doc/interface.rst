@@ -81,7 +81,8 @@ are sampled on the rising edge of TCK. TDO changes on the falling edge and is
 driven only in Shift-IR and Shift-DR, so that boards can chain it into the
 front-end's TAP. Data shifts least significant bit first. TRST_N, or five TCK
 cycles with TMS high, puts the controller in Test-Logic-Reset, which loads
-IDCODE into the instruction register.
+IDCODE into the instruction register. Test-Logic-Reset reached by TMS alone
+leaves RDATA, PENDING, DROPPED and an access in flight unchanged.
 
 2.2 Instructions
 ----------------
@@ -122,17 +123,17 @@ bits    field         at Capture-DR
 [63:0]  RDATA         read data of the last completed read, 0 after
                       TRST_N
 [64]    PENDING       an access is launched and not yet completed
-[65]    DROPPED       sticky: a launch was dropped
+[65]    DROPPED       sticky: a launch was dropped, 0 after TRST_N
 [66]    CORE_IN_RESET the clk domain is held in reset
 [81:67] 0
 ======= ============= ==================================================
 
 A launch while PENDING or CORE_IN_RESET is 1 is dropped and sets DROPPED. An
-access completes within 40 CLK cycles of its launch when the core is idle or
-in a pass, and PENDING falls within four TCK cycles after that. A read is
-therefore done in two scans: the first launches it, the second captures
-RDATA, with at least 10 TCK cycles between the two Update-DR and Capture-DR
-states.
+access completes within 40 CLK cycles of its launch when the core is idle, in
+a capture or in a pass, and PENDING falls within four TCK cycles after that.
+A read is therefore done in two scans: the first launches it, the second
+captures RDATA, with at least 10 TCK cycles between the two Update-DR and
+Capture-DR states.
 
 2.4 STATUS register
 -------------------
@@ -197,8 +198,9 @@ START_CAPTURE, START_PASS and PROBE start their operation when BUSY is 0. A
 start while BUSY is 1, or a write with more than one of them set, is rejected
 and sets REJECTED, and the operation in progress is not affected. A rising
 edge of TRIG, synchronized to CLK, acts as START_CAPTURE when TRIG_ENABLE is 1.
-CLEAR_DONE clears CAPTURE_DONE and PASS_DONE, and CLEAR_ERRORS clears REJECTED
-and DROPPED; both act whatever else the write holds. IRQ is high while
+CAPTURE_DONE and PASS_DONE stay set until CLEAR_DONE or RST_N. CLEAR_ERRORS
+clears REJECTED and DROPPED, and both clears act whatever else the write
+holds. IRQ is high while
 (CAPTURE_DONE and IRQ_CAPTURE) or (PASS_DONE and IRQ_PASS). DROPPED is set when
 the clk half of the host crossing drops a request that arrives while it sees
 TRST_N (specification section 3.2). A request lost to RST_N is flagged in
@@ -211,8 +213,8 @@ bit 0 before a pass selects that pass's half of the epoch buffer.
 Each channel, and the reference correlator at 0x0A10, has the same six
 configuration registers. They take effect at the next START_PASS. A write
 during a pass is stored and does not affect the pass in progress. Each reads
-back as written. The reference correlator has no ENABLE bit and no results at
-these addresses.
+back as written. The reference correlator has no ENABLE bit, so bit 8 of its
+CTRL reads 0, and no results at these addresses.
 
 ====== =========== ======================================================
 offset name        fields
@@ -233,8 +235,9 @@ offset name        fields
 ====== =========== ======================================================
 
 Results are cleared at the start of a pass and hold their final values from
-the end of the pass until the next one starts. The arithmetic is given in the
-specification, section 5.
+the end of the pass until the next one starts. Read during a pass, a result
+returns its partial sum so far. The arithmetic is given in the specification,
+section 5.
 
 6. Estimator results
 ====================
@@ -273,6 +276,11 @@ estimator writes it
 profile broadcast and host on port B        broadcast first; the host waits
 start command while BUSY                    rejected, REJECTED set, running operation goes on
 two start bits in one COMMAND write         rejected, REJECTED set
+CLEAR_DONE in the cycle in which            the flag stays set
+CAPTURE_DONE or PASS_DONE is set
+CLEAR_ERRORS in the cycle in which REJECTED the flag stays set
+or DROPPED is set, a rejected start in the
+same COMMAND write included
 channel configuration write during a pass   stored, used from the next pass
 HOST launch while PENDING                   dropped, DROPPED set
 HOST launch while CORE_IN_RESET             dropped, DROPPED set

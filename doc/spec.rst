@@ -548,10 +548,10 @@ u(127) after a pass, and PHASE0 reads a(0).
 ================
 
 A pass starts when the sequencer accepts START_PASS, in cycle 0. BUSY is high
-from cycle 1. In cycle 0 every channel and the reference correlator load their
-configuration, clear their accumulators and begin to seek their code
-generators to chip0, up to eight chips a cycle, which takes at most 128
-cycles.
+in cycles 1 to 9,359 and low from cycle 9,360. In cycle 0 every channel and
+the reference correlator load their configuration, clear their accumulators
+and begin to seek their code generators to chip0, up to eight chips a cycle,
+which takes at most 128 cycles.
 
 Reads then run in slots of four cycles. Slot j starts in cycle 128 + 4j, for j
 = 0 to 2,301. In its first cycle the estimator requests word j (for j <= 2,045)
@@ -563,8 +563,8 @@ word of epoch e arrives, and replay reaches the first sample that needs point e
 at least 200 cycles later, so no channel reads a point before it is written.
 
 The last replay request is in cycle 9,332. The pass ends in cycle 9,360, when
-every accumulator holds its final value, BUSY falls, PASS_DONE is set and IRQ
-rises if enabled. PASS_CYCLES then reads 9,360, against the limit of 9,600.
+every accumulator holds its final value, PASS_DONE is set and IRQ rises if
+enabled. PASS_CYCLES then reads 9,360, against the limit of 9,600.
 
 7. Read pipeline
 ================
@@ -597,14 +597,15 @@ stores the count in LATENCY (4 in this design).
 =================
 
 START_CAPTURE, or a rising edge of TRIG when TRIG_ENABLE is set, starts a
-capture when the sequencer is idle. FE_EN rises and the sclk domain leaves
-reset as given in section 3.1. Each rising SCLK edge then samples SI and SQ
-into the next bit pair of the packing register. After 32 samples the word is
-written to one of two buffer slots, and a toggle passes it to the clk domain,
-where it is written to the next snapshot word through the capture port. After
-word 2,045 is written, FE_EN falls, the sclk domain returns to reset,
-CAPTURE_DONE is set and IRQ rises if enabled. Samples after sample 65,471 are
-not taken.
+capture when the sequencer is idle. FE_EN and BUSY rise together at the start
+of a capture, and fall together in the cycle in which CAPTURE_DONE is set. The
+sclk domain leaves reset as given in section 3.1, and each rising SCLK edge
+then samples SI and SQ into the next bit pair of the packing register. After
+32 samples the word is written to one of two buffer slots, and a toggle
+passes it to the clk domain, where it is written to the next snapshot word
+through the capture port. After word 2,045 is written, CAPTURE_DONE is set,
+IRQ rises in the same cycle if enabled, and the sclk domain returns to reset.
+Samples after sample 65,471 are not taken.
 
 9. Floorplan
 ============

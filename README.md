@@ -46,7 +46,7 @@ fanout. Runs S19 and S20 carry the fixes of run 012, section 5.
 
 ## RTL freeze
 
-RTL freeze is at commit 678eee4, the last change to `rtl/` and `model/`.
+RTL freeze is at commit b477f39, the first at which the flow sets the outline below.
 Later RTL changes need a reason from a report, a review or a failing test.
 The outline of this freeze is:
 
