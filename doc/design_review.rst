@@ -109,10 +109,13 @@ test or run that covers it. Bench runs are named by their plusargs
        register could sample a half-cleared address around a clk edge.
        RST_N did the same to TAP flops.
      - high
-     - No flop is cleared by the other domain's reset. Each half adopts the
-       other half's toggle while the other reset, synchronized, is seen.
+     - No flop is cleared by the other domain's reset, except the tck half's
+       reset mark, which RST_N clears, and the request level, which RST_N
+       and TRST_N clear only together. Each half adopts the other half's
+       toggle while the other reset, synchronized, is seen.
      - ``test=reset_tap`` and ``test=reset_core`` with resets in each cycle
-       of a host access.
+       of a host access, and tests/host_reset with RST_N at a slow or
+       stopped TCK and TRST_N in steps of 0.1 ns after a launch.
    * - S3
      - The 16-bit profile had no scale or overflow rule, so a wander past
        half a turn was interpolated the long way or saturated.

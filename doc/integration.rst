@@ -113,9 +113,10 @@ in either order. The board should apply them as follows.
 1. Hold RST_N and TRST_N low, TMS high, and TEST_MODE and SCAN_EN low while
    the supplies come up. TEST_MODE and SCAN_EN must be 0 in functional
    operation and are tied low on an application board.
-2. Start CLK and TCK. RST_N must stay low for at least 400 ns with both
-   running, because its release passes through a synchronizer in each domain
-   (specification, section 3.4). SCLK need not run.
+2. Start CLK, and TCK at any rate up to 10 MHz. RST_N must stay low for at
+   least 400 ns with CLK running (specification, section 3.4). TCK may also
+   be stopped, since the tck half records RST_N without a TCK edge, and SCLK
+   need not run.
 3. Release TRST_N with TMS high. TRST_N needs at least 50 ns. It is released
    without a synchronizer, and TMS high keeps the controller in
    Test-Logic-Reset whichever TCK edge first sees the release. The
@@ -236,14 +237,17 @@ corrected in this design. Each has a workaround for the host or the board.
      - A HOST launch followed by TRST_N within about one CLK period of the
        TCK edge that ends Update-DR gives a request pulse shorter than a CLK
        period. The clk half may never sample it, and the access is then lost
-       with neither DROPPED bit set, since TRST_N also clears PENDING
-       (specification, section 3.2). A later TRST_N is seen and the access is
-       either carried out or dropped with DROPPED set in STATUS (0x0A02).
-     - Assert TRST_N only when no access is pending, that is after a scan of
-       HOST has captured PENDING = 0. Where TRST_N can come at any time,
-       repeat the last access after it. Configuration writes and reads can be
-       repeated as they are, and before repeating a COMMAND write the host
-       reads STATUS (0x0A02) to see whether the operation has started.
+       with neither DROPPED bit set, since TRST_N also clears PENDING. A later
+       TRST_N is seen and the access is either carried out or dropped with
+       DROPPED set in STATUS (0x0A02). Fixed in release 1.5 in the RTL:
+       TRST_N lowers the request only on the next TCK rise, so the clk half
+       always sees it (specification, section 3.2).
+     - Release 1.4 and earlier: assert TRST_N only when no access is pending,
+       that is after a scan of HOST has captured PENDING = 0. Where TRST_N
+       can come at any time, repeat the last access after it. Configuration
+       writes and reads can be repeated as they are, and before repeating a
+       COMMAND write the host reads STATUS (0x0A02) to see whether the
+       operation has started. Release 1.5 needs no workaround for E1.
    * - E2
      - A capture ends only after word 2,045 has been written, and nothing
        times it out. If SCLK stops before the last word, FE_EN and BUSY
@@ -302,6 +306,18 @@ corrected in this design. Each has a workaround for the host or the board.
        workaround for E6. A scan test still leaves every register, the
        configuration included, at the values it shifted in, so the host
        programs the registers again before a functional pass.
+   * - E7
+     - The tck half sampled the RST_N pad on rising TCK edges, so a RST_N
+       pulse with no rising TCK edge inside it, such as a 400 ns pulse with
+       TCK below 2.5 MHz or stopped, never reached core_in_reset. The clk half then took
+       up the pending access unserved on leaving reset, the tck half took that
+       as its completion, and the access was lost with no DROPPED bit set. A
+       read returned the previous read's data. Fixed in release 1.5 in the
+       RTL: RST_N clears a reset mark that the next TCK rise sets, and the
+       synchronizer samples the mark (specification, section 3.2).
+     - Release 1.4 and earlier: apply RST_N only when no access is pending,
+       or keep TCK running and hold RST_N for at least three TCK periods.
+       Release 1.5 needs no workaround for E7.
 
 8. Spare cells and decap
 ========================

@@ -204,7 +204,8 @@ holds. IRQ is high while
 (CAPTURE_DONE and IRQ_CAPTURE) or (PASS_DONE and IRQ_PASS). DROPPED is set when
 the clk half of the host crossing drops a request that arrives while it sees
 TRST_N (specification section 3.2). A request lost to RST_N is flagged in
-DROPPED of the HOST register instead. PASS_COUNT counts completed passes, and its
+DROPPED of the HOST register instead, at any TCK rate, and on the second TCK
+rise after TCK restarts if it was stopped. PASS_COUNT counts completed passes, and its
 bit 0 before a pass selects that pass's half of the epoch buffer.
 
 5. Correlator configuration and results
@@ -285,10 +286,15 @@ channel configuration write during a pass   stored, used from the next pass
 HOST launch while PENDING                   dropped, DROPPED set
 HOST launch while CORE_IN_RESET             dropped, DROPPED set
 RST_N during a host access                  an access not finished in the clk half is dropped;
-                                            DROPPED of HOST is set whenever core_in_reset rises
-                                            while PENDING is 1, so an access that finished just
-                                            before may also be flagged
-TRST_N during a host access                 the tck half clears; the clk half finishes an
-                                            access already started and drops one not yet
-                                            started, setting status DROPPED
+                                            DROPPED of HOST is set whenever RST_N makes
+                                            core_in_reset rise while the request is high, at
+                                            any TCK rate and with TCK stopped, so an access
+                                            that finished just before may also be flagged
+TRST_N during a host access                 the tck half clears and lowers the request on the
+                                            next TCK rise; the clk half finishes an access
+                                            already started and drops one not yet started,
+                                            setting status DROPPED, however soon after the
+                                            launch TRST_N falls
+RST_N and TRST_N together                   both halves clear; an access not finished is lost
+                                            and no flag is left
 =========================================== ==================================================

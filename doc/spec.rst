@@ -226,7 +226,8 @@ those at typ on this chip, so 0.20 ns keeps the 150 ps limit at typ.
 RST_N resets the clk and sclk domains. It is asserted asynchronously and
 released through a two-stage reset synchronizer in each domain. TRST_N resets
 the TAP and the tck half of every crossing, asynchronously, and is released
-without a synchronizer because TMS is held high while it is released.
+without a synchronizer because TMS is held high while it is released. The
+host crossing's request level is the exception (section 3.2).
 
 The sclk domain is also held in reset whenever no capture is active. Its reset
 is asserted asynchronously when the clk domain clears its capture-active flag,
@@ -249,9 +250,11 @@ value has ones stores the value inverted in those bits.
 
 Host accesses cross between tck and clk in a four-phase handshake. The tck half
 drives a request level (req_level) and the clk half drives an acknowledge level
-(ack_level). Each half of the crossing is reset only by its own domain's reset,
-so no flip-flop of one domain is cleared asynchronously by the other domain's
-reset. An access passes through the following phases.
+(ack_level). Each half of the crossing is reset by its own domain's reset.
+Two tck flip-flops are the only ones cleared asynchronously by RST_N: the
+reset mark, which records RST_N for the tck half, and the request level, which
+is cleared at once only when RST_N and TRST_N are low together, as at
+power-up. An access passes through the following phases.
 
 ===== ====== ==================================================================
 phase domain event
@@ -273,27 +276,32 @@ the tck half, and a launch in that time is dropped and flagged in DROPPED of
 HOST even though PENDING reads 0. Two launches of HOST are at least one 82-bit
 scan apart, so this can only happen to an access that takes nearly that long.
 
-Each reset clears only the level driven by its own half, to 0, and a falling
+Each reset lowers only the level driven by its own half, to 0, and a falling
 level never starts or completes an access. The two resets are handled as
 follows.
 
-* TRST_N clears the tck half and so lowers the request. The clk half
-  synchronizes TRST_N (two stages). While that synchronized reset is asserted,
-  and in the first cycle after the clk domain leaves reset, the clk half copies
-  the synchronized request into its acknowledge without acting on it. A request
-  that rises while TRST_N is seen is dropped this way, and the clk half sets
-  the sticky DROPPED bit of the sequencer status. An access that the clk half
-  has already started is finished, and its acknowledge then follows the cleared
-  request.
-* A launch followed within about one CLK period by TRST_N gives a request
-  pulse that the clk half may never sample. That access is lost without a
-  flag.
-* The tck half synchronizes the clk domain's reset state (RST_N, two stages)
-  into core_in_reset. While core_in_reset is asserted, Update-DR launches no
-  access, a launch is dropped and flagged in the sticky DROPPED bit of the
-  host data register, and the tck half holds the request at 0, the value that
-  the acknowledge holds in reset. An access pending when core_in_reset rises
-  is dropped and flagged the same way.
+* TRST_N clears the rest of the tck half at once and asserts core_in_reset
+  through the clear of its synchronizer. core_in_reset lowers the request on
+  the next TCK rise, so a request raised just before TRST_N stays high for the
+  rest of that TCK period, or until TCK runs again, and the clk half always
+  samples it. The clk half synchronizes TRST_N (two stages). While that
+  synchronized reset is asserted, and in the first cycle after the clk domain
+  leaves reset, the clk half copies the synchronized request into its
+  acknowledge without acting on it. A request that it sees while TRST_N is
+  seen is dropped this way, and the clk half sets the sticky DROPPED bit of
+  the sequencer status. An access that the clk half has already started is
+  finished, and its acknowledge then follows the lowered request.
+* RST_N clears the reset mark, a tck flip-flop that every TCK rise sets. The
+  tck half synchronizes the mark (two stages) into core_in_reset, so every
+  RST_N pulse reaches core_in_reset on the second TCK rise after it begins,
+  whatever the TCK rate, and after TCK restarts if it was stopped. In the test
+  modes the synchronizer samples the RST_N pad instead. While core_in_reset is
+  asserted, Update-DR launches no access, a launch is dropped and flagged in
+  the sticky DROPPED bit of the host data register, and the tck half holds the
+  request at 0, the value that the acknowledge holds in reset. An access
+  pending when RST_N makes core_in_reset rise is dropped and flagged the same
+  way. TRST_N makes no such entry and leaves DROPPED of HOST at 0.
+* RST_N and TRST_N low together clear both levels at once and leave no flag.
 
 Each level and each reset state crosses through the stages given below, so a
 change of a level caused by one reset reaches the other half no earlier than
@@ -306,7 +314,8 @@ req_level       4 clk    two-stage synchronizer and two delay stages
 TRST_N          2 clk    two-stage synchronizer
 ack_level       3 tck    two-stage synchronizer and one delay stage, with the
                          request register acting on the delayed value
-RST_N state     2 tck    two-stage synchronizer (core_in_reset)
+RST_N state     2 tck    reset mark, cleared at once, and two-stage
+                         synchronizer (core_in_reset)
 =============== ======== ====================================================
 
 The data of an access (write flag, address, write data) is held stable in
@@ -325,11 +334,12 @@ reset      domain in reset                           what the other domains show
 RST_N      clk and sclk: sequencer idle, channel and  TAP keeps running. The STATUS and HOST
            reference configuration 0, accumulators 0, registers capture core_in_reset = 1.
            FE_EN, BUSY and IRQ low. SRAM contents    Update-DR of HOST is dropped and sets
-           are kept.                                 DROPPED.
+           are kept.                                 DROPPED. A pending access is dropped
+                                                     and sets DROPPED, at any TCK rate.
 TRST_N     tck: TAP in Test-Logic-Reset, IR holds    clk domain keeps running. A pass or
            IDCODE, TDO disabled, host request state  capture in progress completes. An access
-           cleared.                                  not yet started in the clk half is
-                                                     dropped and sets status DROPPED.
+           cleared, the request on the next TCK      not yet started in the clk half is
+           rise.                                     dropped and sets status DROPPED.
 ========== ========================================= ==========================================
 
 3.4 Minimum reset lengths
@@ -340,17 +350,19 @@ Each length covers the synchronizers that must see the reset.
 ======= ======== =========================================================
 reset   minimum  derivation
 ======= ======== =========================================================
-RST_N   400 ns   three TCK periods for the tck-half synchronizer and the
-                 delay stages (300 ns), plus three SCLK periods at the
-                 factory rate (92 ns); three CLK periods (21 ns) are
-                 included
+RST_N   400 ns   six CLK periods (43 ns) for the clk half's four request
+                 stages and its two-stage reset synchronizer, with margin.
+                 The tck half's reset mark takes a pulse of any length
+                 without a TCK edge, so the minimum holds at every TCK rate
+                 and with TCK stopped, and the sclk domain is held in reset
+                 by its own clear
 TRST_N  50 ns    three CLK periods (21.4 ns) for the clk-half synchronizer,
                  with margin
 ======= ======== =========================================================
 
-After either reset ends, the first access may be launched at once. An Update-DR
-of HOST in the first TCK cycle after RST_N rises is dropped and flagged if
-core_in_reset has not yet fallen, and is carried out otherwise. Software polls
+After TRST_N ends, core_in_reset falls on the second TCK rise, long before a
+scan can reach Update-DR. After RST_N ends, it falls on the third TCK rise,
+and an Update-DR of HOST up to that rise is dropped and flagged. Software polls
 STATUS until core_in_reset reads 0.
 
 4. Units and data flow

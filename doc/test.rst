@@ -271,3 +271,72 @@ test                        run
                             with SCAN_EN holding the datapath gate open for eight
                             edges while words are on the replay bus
 =========================== =====================================================
+
+10.1 Host access across a reset
+-------------------------------
+
+``tests/host_reset/host_reset_test.sh`` holds the host crossing to the rule of
+the interface specification (section 7) that an access cut by a reset is
+carried out or dropped with a flag, and never lost. Its bench
+(``tests/host_reset/host_reset_tb.sv``) drives the chip's pins alone, with the
+board's TAP driver. Each attempt launches one access by a HOST scan, starts a
+reset a set time after the TCK rise that ends Update-DR, and then polls STATUS
+until PENDING and CORE_IN_RESET read 0, captures HOST and reads the result
+back. The attempts are listed below.
+
+==== ============================== ===================================== ========
+case access                         reset and TCK                         attempts
+==== ============================== ===================================== ========
+a    write of snapshot word 0x547   RST_N for 400 ns, 0 to 25 ns after    78
+                                    the launch, TCK at 1 MHz (no rise in
+                                    the pulse), 2.5 MHz and 10 MHz
+b    read of word 0x547 after a     RST_N for 400 ns, 0 to 25 ns after    13
+     completed read of word 0x2C1   the launch, TCK at 1 MHz
+c    PROBE, or a snapshot write     TCK stopped low after the launch,     18
+                                    RST_N for 400 ns, 0 to 80 ns after
+                                    it, TCK back 0.5 to 2.6 us after
+                                    the launch
+d    write of snapshot word 0x547   TRST_N 0.1 to 7.2 ns after the        288
+                                    launch in steps of 0.1 ns, held 50
+                                    to 400 ns with TMS high, TCK at
+                                    10 MHz, launch at four phases to CLK
+==== ============================== ===================================== ========
+
+An attempt passes when the access is carried out or flagged, DROPPED of HOST
+for RST_N and DROPPED of the sequencer STATUS (0x0A02) for TRST_N, and a read
+that is not flagged must return its own word. A write is carried out when the
+word reads back with the new value. A probe carried out before RST_N leaves no
+trace, because RST_N clears LATENCY, so it counts as carried out only when
+LATENCY reads 4 afterwards. In cases a to c RST_N begins before the first TCK
+rise after the launch, so core_in_reset rises on the second rise, before the
+acknowledge can lower PENDING on the fourth (specification, section 3.2). The
+bench therefore also requires DROPPED of HOST in every attempt of these cases,
+carried out or not. The four cases run side by side for seeds 1 to 3 in under
+a minute.
+
+Two faults of ``signoff/chip.toml`` take the fix out of the tck half again.
+``host_reset_no_mark`` feeds the core reset synchronizer from the RST_N pad,
+and ``host_reset_trst_clear`` lets TRST_N alone clear the request level. The
+table gives the attempts lost, neither carried out nor flagged, at seed 1,
+run on the RTL of commit fc1c95f with each patch and on the RTL of the commit
+before it. Every case with a lost attempt fails at seeds 2 and 3 as well.
+
+====================== ======== ======== ======== =========
+RTL                    case a   case b   case c   case d
+====================== ======== ======== ======== =========
+fc1c95f                0        0        0        0
+fc1c95f, no_mark       27       13       15       0
+fc1c95f, trst_clear    0        0        0        129
+9c5f0be (before fix)   27       13       15       129
+====================== ======== ======== ======== =========
+
+Of the 27 in case a, 26 are the 1 MHz attempts and one is at 2.5 MHz, where
+the one TCK rise in the pulse meets the rising RST_N. In case c the other 3
+attempts are writes carried out before RST_N and not flagged, which fail the
+flag check.
+
+Case d loses an attempt whenever no CLK rise falls between the launch and
+TRST_N, and only then. On the fixed RTL all attempts of cases a to d are
+flagged and none of case d is carried out, because the clk half sees TRST_N before the request, so
+the test never sees a write carried out across TRST_N. Later points of the
+handshake are swept by the chip testbench's reset_tap run.

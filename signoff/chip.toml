@@ -209,6 +209,26 @@ names  = ["scan_lockup_0"]
 reason = "lockup latch of chain 0, open while CLK is low, between channel 0's scan_out and the TAP's falling-edge flops, so that the captured bit of the segment's last flop reaches SCAN_OUT[0]"
 
 # ============================================================================
+# Errata tests
+# ============================================================================
+
+# The host reset test times RST_N and TRST_N against the launch of a host
+# access at a slow or stopped TCK, which the bench's reset runs do not reach,
+# so it is the project's own. Each fault takes one part of the fix out of the
+# tck half of the crossing.
+[[fault]]
+name    = "host_reset_no_mark"
+patch   = "tests/host_reset/no_mark.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
+[[fault]]
+name    = "host_reset_trst_clear"
+patch   = "tests/host_reset/trst_clear.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
+# ============================================================================
 # Committed views
 # ============================================================================
 

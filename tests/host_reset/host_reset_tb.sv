@@ -1,0 +1,706 @@
+// ============================================================================
+// host_reset_tb.sv : host accesses cut by short RST_N and TRST_N
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module host_reset_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_HOST   = 4'b0010;
+  localparam logic [3:0] IR_STATUS = 4'b0011;
+
+  localparam int HOST_LENGTH = 82;
+
+  localparam int HOST_PENDING       = 64;
+  localparam int HOST_DROPPED       = 65;
+  localparam int HOST_CORE_IN_RESET = 66;
+
+  localparam int TAP_PENDING       = 0;
+  localparam int TAP_DROPPED       = 1;
+  localparam int TAP_CORE_IN_RESET = 2;
+
+  localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
+  localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
+  localparam logic [15:0] ADDR_LATENCY = 16'h0A05;
+
+  localparam logic [63:0] PROBE        = 64'h04;
+  localparam logic [63:0] CLEAR_ERRORS = 64'h10;
+
+  localparam int SEQ_DROPPED = 8;
+
+  localparam logic [63:0] PROBE_LATENCY = 64'd4;
+
+  // ==========================================================================
+  // Timing
+  // ==========================================================================
+
+  localparam realtime CLK_PERIOD = 7.142ns;
+  localparam realtime TCK_FAST   = 50.0ns;
+  localparam realtime TCK_SLOW   = 500.0ns;
+  localparam realtime RST_N_MIN  = 400.0ns;
+  localparam realtime TRST_N_MIN = 50.0ns;
+  localparam int      HOST_GAP   = 10;
+
+  // ==========================================================================
+  // Pads and board
+  // ==========================================================================
+
+  logic       CLK;
+  logic       RST_N;
+  logic       TCK;
+  logic       TRST_N;
+  logic       TEST_MODE;
+  wire        SCLK;
+  wire        SI;
+  wire        SQ;
+  wire        TMS;
+  wire        TDI;
+  wire        TDO;
+  wire        FE_EN;
+  wire        IRQ;
+  wire        BUSY;
+  wire  [3:0] SCAN_OUT;
+
+  obb_chip dut (
+    .CLK       (CLK),
+    .RST_N     (RST_N),
+    .SCLK      (SCLK),
+    .SI        (SI),
+    .SQ        (SQ),
+    .TCK       (TCK),
+    .TMS       (TMS),
+    .TDI       (TDI),
+    .TRST_N    (TRST_N),
+    .TRIG      (1'b0),
+    .TEST_MODE (TEST_MODE),
+    .SCAN_EN   (1'b0),
+    .SCAN_IN   (4'b0000),
+    .FE_EN     (FE_EN),
+    .TDO       (TDO),
+    .IRQ       (IRQ),
+    .BUSY      (BUSY),
+    .SCAN_OUT  (SCAN_OUT)
+  );
+
+  obb_tb_frontend u_frontend (
+    .FE_EN (FE_EN),
+    .SCLK  (SCLK),
+    .SI    (SI),
+    .SQ    (SQ)
+  );
+
+  wire tdo_driven = (TDO !== 1'bz);
+
+  obb_tb_jtag u_jtag (
+    .TCK        (TCK),
+    .TDO        (TDO),
+    .tdo_driven (tdo_driven),
+    .TRST_N     (TRST_N),
+    .TMS        (TMS),
+    .TDI        (TDI)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime last_clk_rise = 0.0ns;
+
+  initial begin
+    CLK = 1'b0;
+    #(1.3ns);
+    forever begin
+      #(CLK_PERIOD / 2);
+      CLK = ~CLK;
+    end
+  end
+
+  always @(posedge CLK) begin
+    last_clk_rise = $realtime;
+  end
+
+  // TCK stops only while low. A phase request of 0 or more delays the next
+  // rise so that it comes that long after a CLK rise.
+  realtime tck_half    = TCK_FAST;
+  bit      tck_running = 1'b1;
+  realtime tck_phase   = -1.0ns;
+  int      tck_rises   = 0;
+
+  initial begin
+    realtime shift;
+
+    TCK = 1'b0;
+    #(13.7ns);
+    forever begin
+      #(tck_half);
+      if (TCK) begin
+        TCK = 1'b0;
+      end else if (tck_running) begin
+        if (tck_phase >= 0.0ns) begin
+          shift = tck_phase - ($realtime - last_clk_rise);
+          while (shift < 0.0ns) begin
+            shift += CLK_PERIOD;
+          end
+          tck_phase = -1.0ns;
+          #(shift);
+        end
+        TCK = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge TCK) begin
+    tck_rises++;
+  end
+
+  // ==========================================================================
+  // Random draws
+  // ==========================================================================
+
+  // The front-end model draws from the simulator's generator on every SCLK
+  // edge, so the draws here come from a generator of their own, seeded once at
+  // time 0. A sweep then does not move when an outcome changes the run time.
+  logic [63:0] random_state;
+
+  initial begin
+    random_state = {$urandom, $urandom} | 64'h1;
+  end
+
+  function automatic logic [31:0] draw();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  int    errors = 0;
+  string case_name;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %0t case %s: %s", $realtime, case_name, what);
+  endtask
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      fail(what);
+    end
+  endtask
+
+  // Outcome of each attempt
+  int attempts        = 0;
+  int carried_out     = 0;
+  int flagged         = 0;
+  int carried_flagged = 0;
+  int lost            = 0;
+
+  task automatic tally(input bit done, input bit dropped, input string what);
+    attempts++;
+    if (done && dropped) begin
+      carried_flagged++;
+    end else if (done) begin
+      carried_out++;
+    end else if (dropped) begin
+      flagged++;
+    end else begin
+      lost++;
+      fail($sformatf("LOST %s: neither carried out nor flagged", what));
+    end
+  endtask
+
+  // RST_N begins before the first TCK rise after the launch, so core_in_reset
+  // rises on the second rise, before the acknowledge can lower PENDING on the
+  // fourth. The access must then be flagged even if it was carried out.
+  task automatic expect_flag(input bit dropped, input string what);
+    check(dropped, $sformatf("%s: DROPPED not set, though PENDING was 1 when core_in_reset rose",
+                             what));
+  endtask
+
+  // ==========================================================================
+  // TAP access
+  // ==========================================================================
+
+  logic [3:0] ir_current = IR_IDCODE;
+
+  task automatic load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+
+    u_jtag.scan_ir(code, captured);
+    check(captured == 4'b0001, $sformatf("Capture-IR read %b", captured));
+    ir_current = code;
+  endtask
+
+  task automatic tap_status(input logic [7:0] update, output logic [7:0] status);
+    logic [127:0] captured;
+
+    if (ir_current != IR_STATUS) begin
+      load_ir(IR_STATUS);
+    end
+    u_jtag.scan_dr(8, 128'(update), captured);
+    status = captured[7:0];
+  endtask
+
+  task automatic host_scan(input logic go, input logic write, input logic [15:0] address,
+                           input logic [63:0] data, output logic [81:0] captured);
+    logic [127:0] bits;
+
+    if (ir_current != IR_HOST) begin
+      load_ir(IR_HOST);
+    end
+    u_jtag.scan_dr(HOST_LENGTH, 128'({go, write, address, data}), bits);
+    captured = bits[81:0];
+    check(captured[81:67] == '0, $sformatf("HOST capture bits [81:67] read %h", captured[81:67]));
+  endtask
+
+  // A launch in the setup of an attempt must find the crossing idle
+  task automatic expect_idle(input logic [81:0] captured, input string what);
+    check(!captured[HOST_PENDING] && !captured[HOST_DROPPED] && !captured[HOST_CORE_IN_RESET],
+          $sformatf("%s found PENDING %b, DROPPED %b, CORE_IN_RESET %b", what,
+                    captured[HOST_PENDING], captured[HOST_DROPPED],
+                    captured[HOST_CORE_IN_RESET]));
+  endtask
+
+  task automatic host_write(input logic [15:0] address, input logic [63:0] data);
+    logic [81:0] captured;
+
+    host_scan(1'b1, 1'b1, address, data, captured);
+    expect_idle(captured, $sformatf("write of %h", address));
+    u_jtag.idle(HOST_GAP);
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [63:0] data);
+    logic [81:0] captured;
+
+    host_scan(1'b1, 1'b0, address, 64'h0, captured);
+    expect_idle(captured, $sformatf("read of %h", address));
+    u_jtag.idle(HOST_GAP);
+    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+    expect_idle(captured, $sformatf("result of the read of %h", address));
+    data = captured[63:0];
+  endtask
+
+  // Polls STATUS until the crossing is out of reset and idle
+  task automatic settle(output logic [7:0] status);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      tap_status(8'h00, status);
+      if (!status[TAP_PENDING] && !status[TAP_CORE_IN_RESET]) begin
+        return;
+      end
+      u_jtag.idle(4);
+    end
+    fail($sformatf("STATUS still %b after 40 polls", status));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both resets fall with TEST_MODE high, so that the reset bypass clears the
+  // flops that start at random values before the first clock edge
+  task automatic power_on();
+    logic [7:0] status;
+
+    RST_N     = 1'b1;
+    TRST_N    = 1'b1;
+    TEST_MODE = 1'b1;
+    #(1ns);
+    RST_N      = 1'b0;
+    TRST_N     = 1'b0;
+    u_jtag.TMS = 1'b1;
+    #(1ns);
+    TEST_MODE = 1'b0;
+    #(RST_N_MIN + 99ns);
+    TRST_N = 1'b1;
+    #(100ns);
+    RST_N = 1'b1;
+    u_jtag.align();
+    u_jtag.watching = 1'b1;
+    u_jtag.move(1'b0);
+    ir_current = IR_IDCODE;
+    settle(status);
+  endtask
+
+  // The controller sits in Test-Logic-Reset after TRST_N
+  task automatic resume_after_trst();
+    u_jtag.align();
+    u_jtag.move(1'b0);
+    ir_current = IR_IDCODE;
+  endtask
+
+  // Launches one access and pulses RST_N for its minimum length, offset after
+  // the TCK rise that ends Update-DR. With stop set, TCK stops low after that
+  // rise and runs again restart after it.
+  realtime launch_time;
+  realtime launch_phase;
+
+  task automatic launch_with_rst(input logic write, input logic [15:0] address,
+                                 input logic [63:0] data, input realtime offset, input bit stop,
+                                 input realtime restart, output int rises_in_pulse);
+    logic [81:0] captured;
+    int          rises_before;
+
+    fork
+      host_scan(1'b1, write, address, data, captured);
+      begin
+        @(u_jtag.update_entered);
+        tck_phase = CLK_PERIOD * (draw() % 1000) / 1000.0;
+        @(posedge TCK);
+        launch_time  = $realtime;
+        launch_phase = launch_time - last_clk_rise;
+        if (stop) begin
+          tck_running = 1'b0;
+        end
+        #(offset);
+        rises_before = tck_rises;
+        RST_N        = 1'b0;
+        #(RST_N_MIN);
+        RST_N          = 1'b1;
+        rises_in_pulse = tck_rises - rises_before;
+        if (stop) begin
+          #(restart - offset - RST_N_MIN);
+          tck_running = 1'b1;
+        end
+      end
+    join
+    expect_idle(captured, $sformatf("launch at %h", address));
+
+    // The pulse can end on a TCK rise, and TMS must not change there
+    u_jtag.align();
+  endtask
+
+  // ==========================================================================
+  // Case a: snapshot write, RST_N between two rises of a 1 MHz TCK
+  // ==========================================================================
+
+  // The sweep runs again at 2.5 MHz and 10 MHz, where one to four TCK rises
+  // fall inside the pulse
+  task automatic run_write();
+    logic [15:0] address;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] seen;
+    logic [81:0] captured;
+    logic [7:0]  status;
+    realtime     halves [3];
+    realtime     offset;
+    int          rises;
+    string       what;
+
+    address = 16'h0547;
+    halves  = '{TCK_SLOW, 200.0ns, TCK_FAST};
+    foreach (halves[r]) begin
+      for (int k = 0; k <= 25; k++) begin
+        offset    = k * 1.0ns - ((k > 0) ? (draw() % 1000) * 1ps : 0.0ns);
+        old_value = (k == 0) ? 64'heb38_83dc_d652_461b : {draw(), draw()};
+        new_value = (k == 0) ? 64'heb38_83dc_d652_b9e4 : old_value ^ {draw(), draw() | 32'h1};
+        tck_half  = TCK_FAST;
+        host_write(address, old_value);
+
+        // Launch, poll, capture and read back at the rate under test
+        tck_half = halves[r];
+        u_jtag.align();
+        launch_with_rst(1'b1, address, new_value, offset, 1'b0, 0.0ns, rises);
+        if (halves[r] == TCK_SLOW) begin
+          check(rises == 0, $sformatf("%0d TCK rises inside the RST_N pulse", rises));
+        end
+        settle(status);
+        host_scan(1'b1, 1'b0, address, 64'h0, captured);
+        check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
+              "capture after the pulse found PENDING or CORE_IN_RESET");
+        u_jtag.idle(HOST_GAP);
+        host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+        seen = captured[63:0];
+        check(seen == old_value || seen == new_value,
+              $sformatf("word %h reads %h, neither old %h nor new %h", address, seen, old_value,
+                        new_value));
+        what = $sformatf("write of %h, TCK %.1f MHz, RST_N %.3f ns after launch (phase %.3f ns): word %s, DROPPED %b",
+                         address, 500.0ns / halves[r], offset, launch_phase,
+                         (seen == new_value) ? "new" : "old", captured[HOST_DROPPED]);
+        $display("case a %s", what);
+        tally(seen == new_value, captured[HOST_DROPPED], what);
+        expect_flag(captured[HOST_DROPPED], what);
+        tap_status(8'h02, status);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Case b: read after a completed read of another word
+  // ==========================================================================
+
+  task automatic run_read_slow();
+    logic [15:0] address_a;
+    logic [15:0] address_b;
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    logic [63:0] seen;
+    logic [81:0] captured;
+    logic [7:0]  status;
+    realtime     offset;
+    int          rises;
+    string       what;
+
+    address_a = 16'h0547;
+    address_b = 16'h02C1;
+    for (int k = 0; k <= 12; k++) begin
+      offset   = k * 2.0ns + (draw() % 1000) * 1ps;
+      word_a   = {draw(), draw()};
+      word_b   = word_a ^ {draw() | 32'h100, draw()};
+      tck_half = TCK_FAST;
+      host_write(address_a, word_a);
+      host_write(address_b, word_b);
+
+      tck_half = TCK_SLOW;
+      u_jtag.align();
+      host_read(address_b, seen);
+      check(seen == word_b, $sformatf("read of %h returned %h, written %h", address_b, seen,
+                                      word_b));
+      launch_with_rst(1'b0, address_a, 64'h0, offset, 1'b0, 0.0ns, rises);
+      check(rises == 0, $sformatf("%0d TCK rises inside the RST_N pulse", rises));
+
+      settle(status);
+      host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+      check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
+            "capture after the pulse found PENDING or CORE_IN_RESET");
+      seen = captured[63:0];
+      what = $sformatf("read of %h, RST_N %.3f ns after launch (phase %.3f ns): RDATA %h, DROPPED %b",
+                       address_a, offset, launch_phase, seen, captured[HOST_DROPPED]);
+      $display("case b %s", what);
+      if (!captured[HOST_DROPPED]) begin
+        check(seen == word_a,
+              $sformatf("unflagged read of %h returned %h, its word is %h%s", address_a, seen,
+                        word_a, (seen == word_b) ? " (the previous read's word)" : ""));
+      end
+      tally(seen == word_a, captured[HOST_DROPPED], what);
+      expect_flag(captured[HOST_DROPPED], what);
+      tap_status(8'h02, status);
+    end
+  endtask
+
+  // ==========================================================================
+  // Case c: TCK stopped low after the launch
+  // ==========================================================================
+
+  task automatic run_stopped();
+    logic [15:0] address;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] seen;
+    logic [81:0] captured;
+    logic [7:0]  status;
+    realtime     offset;
+    realtime     restart;
+    int          rises;
+    bit          probe;
+    bit          done;
+    string       what;
+
+    address  = 16'h0547;
+    tck_half = TCK_FAST;
+    for (int k = 0; k < 18; k++) begin
+      probe     = (k % 2 == 0);
+      offset    = (k / 2) * 10.0ns - ((k / 2 > 0) ? (draw() % 1000) * 5ps : 0.0ns);
+      restart   = offset + RST_N_MIN + 100ns + (draw() % 2000) * 1ns;
+      old_value = {draw(), draw()};
+      new_value = ~old_value;
+      if (probe) begin
+        host_read(ADDR_LATENCY, seen);
+        check(seen == 64'h0, $sformatf("LATENCY reads %h before PROBE", seen));
+      end else begin
+        host_write(address, old_value);
+      end
+
+      launch_with_rst(1'b1, probe ? ADDR_COMMAND : address, probe ? PROBE : new_value, offset,
+                      1'b1, restart, rises);
+      check(rises == 0, $sformatf("%0d TCK rises inside the RST_N pulse", rises));
+
+      settle(status);
+      host_scan(1'b1, 1'b0, probe ? ADDR_LATENCY : address, 64'h0, captured);
+      check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
+            "capture after the restart found PENDING or CORE_IN_RESET");
+      u_jtag.idle(HOST_GAP);
+      host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+      seen = captured[63:0];
+      if (probe) begin
+        check(seen == 64'h0 || seen == PROBE_LATENCY, $sformatf("LATENCY reads %h", seen));
+        done = (seen == PROBE_LATENCY);
+      end else begin
+        check(seen == old_value || seen == new_value,
+              $sformatf("word %h reads %h, neither old %h nor new %h", address, seen, old_value,
+                        new_value));
+        done = (seen == new_value);
+      end
+      if (probe) begin
+        what = $sformatf("PROBE, RST_N %.3f ns after launch, TCK back after %.0f ns: LATENCY %0d, DROPPED %b",
+                         offset, restart, seen, captured[HOST_DROPPED]);
+      end else begin
+        what = $sformatf("write of %h, RST_N %.3f ns after launch, TCK back after %.0f ns: word %s, DROPPED %b",
+                         address, offset, restart, done ? "new" : "old", captured[HOST_DROPPED]);
+      end
+      $display("case c %s", what);
+      tally(done, captured[HOST_DROPPED], what);
+      expect_flag(captured[HOST_DROPPED], what);
+      tap_status(8'h02, status);
+
+      // A probe carried out after the reset leaves LATENCY set, which the next
+      // RST_N clears
+      if (probe && done) begin
+        RST_N = 1'b0;
+        #(RST_N_MIN);
+        RST_N = 1'b1;
+        u_jtag.align();
+        settle(status);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Case d: TRST_N within one CLK period of the launch
+  // ==========================================================================
+
+  task automatic run_trst();
+    logic [15:0] address;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] seen;
+    logic [63:0] seq_status;
+    logic [63:0] cleared;
+    logic [81:0] captured;
+    logic [7:0]  status;
+    realtime     phase;
+    realtime     offset;
+    realtime     hold;
+    realtime     holds [4];
+    realtime     lost_first;
+    realtime     lost_last;
+    int          lost_before;
+    int          phases;
+    string       what;
+
+    address  = 16'h0547;
+    tck_half = TCK_FAST;
+    holds    = '{TRST_N_MIN, 80.0ns, 150.0ns, 400.0ns};
+    if (!$value$plusargs("phases=%d", phases)) begin
+      phases = 4;
+    end
+    host_read(address, old_value);
+
+    for (int p = 0; p < phases; p++) begin
+      phase       = CLK_PERIOD * (p + (draw() % 1000) / 1000.0) / phases;
+      lost_before = lost;
+      lost_first  = 0.0ns;
+      lost_last   = 0.0ns;
+      for (int k = 1; k <= 72; k++) begin
+        offset    = k * 0.1ns;
+        hold      = holds[(k + p) % 4];
+        new_value = old_value ^ {draw(), draw() | 32'h1};
+
+        fork
+          host_scan(1'b1, 1'b1, address, new_value, captured);
+          begin
+            @(u_jtag.update_entered);
+            tck_phase = phase;
+            @(posedge TCK);
+            launch_time  = $realtime;
+            launch_phase = launch_time - last_clk_rise;
+            check(launch_phase > phase - 0.002ns && launch_phase < phase + 0.002ns,
+                  $sformatf("launch %.3f ns after a CLK rise, asked for %.3f ns", launch_phase,
+                            phase));
+            #(offset);
+            u_jtag.TMS = 1'b1;
+            TRST_N     = 1'b0;
+            #(hold);
+            TRST_N = 1'b1;
+          end
+        join
+        expect_idle(captured, "launch before TRST_N");
+
+        // Back to Run-Test/Idle, read the word and the sequencer STATUS,
+        // then clear DROPPED and see it cleared before the next attempt
+        resume_after_trst();
+        settle(status);
+        host_scan(1'b1, 1'b0, address, 64'h0, captured);
+        expect_idle(captured, "read after TRST_N");
+        u_jtag.idle(HOST_GAP);
+        host_scan(1'b1, 1'b0, ADDR_STATUS, 64'h0, captured);
+        expect_idle(captured, "read of STATUS after TRST_N");
+        seen = captured[63:0];
+        u_jtag.idle(HOST_GAP);
+        host_scan(1'b1, 1'b1, ADDR_COMMAND, CLEAR_ERRORS, captured);
+        expect_idle(captured, "CLEAR_ERRORS after TRST_N");
+        seq_status = captured[63:0];
+        u_jtag.idle(HOST_GAP);
+        host_read(ADDR_STATUS, cleared);
+        check(!cleared[SEQ_DROPPED], "STATUS DROPPED still set after CLEAR_ERRORS");
+
+        check(seen == old_value || seen == new_value,
+              $sformatf("word %h reads %h, neither old %h nor new %h", address, seen, old_value,
+                        new_value));
+        what = $sformatf("TRST_N %.1f ns after launch, phase %.3f ns, held %.0f ns: word %s, STATUS DROPPED %b",
+                         offset, launch_phase, hold, (seen == new_value) ? "new" : "old",
+                         seq_status[SEQ_DROPPED]);
+        if (seen != new_value && !seq_status[SEQ_DROPPED]) begin
+          lost_first = (lost_first == 0.0ns) ? offset : lost_first;
+          lost_last  = offset;
+        end
+        tally(seen == new_value, seq_status[SEQ_DROPPED], what);
+        old_value = seen;
+      end
+      $display("case d phase %.3f ns: %0d lost of 72%s", phase, lost - lost_before,
+               (lost > lost_before) ? $sformatf(", TRST_N %.1f to %.1f ns after launch", lost_first,
+                                                lost_last) : "");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    logic [7:0] status;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "none";
+    end
+    power_on();
+    case (case_name)
+      "a": run_write();
+      "b": run_read_slow();
+      "c": run_stopped();
+      "d": run_trst();
+      default: fail("unknown case; give +case=a, b, c or d");
+    endcase
+    tap_status(8'h00, status);
+    check(!status[TAP_PENDING] && !status[TAP_DROPPED] && !status[TAP_CORE_IN_RESET],
+          $sformatf("STATUS reads %b at the end", status));
+    errors += u_jtag.errors;
+    $display("case %s: %0d attempts, %0d carried out, %0d flagged, %0d carried out and flagged, %0d lost",
+             case_name, attempts, carried_out, flagged, carried_flagged, lost);
+    check(attempts > 0, "no attempt made");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in case %s", errors, case_name);
+    end
+    $finish;
+  end
+
+  // Simulated time, far above what each case needs
+  initial begin
+    #(60ms);
+    fail($sformatf("watchdog: still running at %0t", $realtime));
+    $display("BENCH FAIL: watchdog in case %s", case_name);
+    $finish;
+  end
+
+endmodule
