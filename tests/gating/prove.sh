@@ -65,14 +65,18 @@ fi
 # ============================================================================
 # Every RTL change since 1.3 must lie in a proved unit or be scan_en wiring.
 # The channel has no clock gate of its own beyond 1.3's, and its changes are
-# the errata E3 and E6 fixes, which tests/e3 and tests/e6 cover.
-changed=$(git diff --name-only "$base" -- rtl | grep -v '^rtl/obb_channel\.sv$' | sort)
+# the errata E3 and E6 fixes, which tests/e3 and tests/e6 cover. The tck half
+# of the host crossing has no clock gate either. Its changes, with their
+# test_mode wiring, are the errata E1 and E7 fixes, which tests/host_reset
+# covers.
+changed=$(git diff --name-only "$base" -- rtl | grep -v -E '^rtl/obb_(channel|hostif_tck)\.sv$' | sort)
 expected=$(printf 'rtl/%s.sv\n' obb_xbar_bank obb_xbar obb_cordic obb_profile obb_capture obb_seq \
     obb_hostif_clk obb_estimator obb_core obb_hostif | sort)
 [ "$changed" = "$expected" ] || fail "RTL changed since $base in: $(comm -3 <(echo "$changed") <(echo "$expected") | xargs)"
 for file in rtl/obb_core.sv rtl/obb_hostif.sv; do
-    wiring=$(git diff -U0 "$base" -- "$file" | grep -E '^[-+]' | grep -vE '^(\+\+\+|---) ' | grep -v scan_en)
-    [ -z "$wiring" ] || fail "$file changed beyond scan_en wiring: $wiring"
+    wiring=$(git diff -U0 "$base" -- "$file" | grep -E '^[-+]' | grep -vE '^(\+\+\+|---) ' \
+        | grep -v scan_en | grep -vE '^\+ +(input  logic        test_mode,|\.test_mode +\(test_mode\),)$')
+    [ -z "$wiring" ] || fail "$file changed beyond scan_en and test_mode wiring: $wiring"
 done
 
 # Cut sub-units must be the same in both releases
