@@ -149,8 +149,9 @@ proc slow_stage_nets { margin slew_limit } {
       if { [get_property $pin direction] ne "output" } {
         continue
       }
-      # The launching register ends the data part of the path
-      if { [regexp {^sg13g2_(s?df|dl)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      # The launching register or latch ends the data part of the path. A
+      # delay cell (sg13g2_dlygate*) is a data stage like any other.
+      if { [regexp {^sg13g2_(s?df|dl[hl])} [get_property [get_cells -of_objects $pin] ref_name]] } {
         break
       }
       set iterm [sta::sta_to_db_pin $pin]
