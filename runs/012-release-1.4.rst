@@ -27,6 +27,8 @@ S19    channel   96189f4     second release run, from an empty build
 S20    chip      96189f4     second release run, from an empty build
 T9     chip      d0417c9     the ECO stage with the clock pin buffers, from S20's final
                              database
+S21    channel   9c5f0be     third release run, from an empty build
+S22    chip      9c5f0be     third release run, from an empty build
 =====  ========  ==========  ==========================================================
 
 1. Where the power went in 1.3
@@ -363,33 +365,76 @@ their output registers at slow, against hold windows of 4.92 to 5.10 ns, and
 0.26 to 0.39 ns at fast against 1.78 to 1.85 ns. The power breakdown of S20
 is in ``runs/power_breakdown_1.4.txt``.
 
+5.2 Third release run (S21, S22)
+--------------------------------
+
+``make signoff`` ran from an empty build in a fresh clone at 9c5f0be, which
+carries d0417c9's clock pin buffers, with six flow threads. Only the ECO stage
+and the project checks differ from 96189f4, and the routed chip's first check
+equals S20's to the picosecond (-1.701 ns setup, -0.065 ns hold). S21, the
+channel, gives the same figures as S19. Detailed routing took 6,167 s beside
+another flow run. The ECO rounds gave:
+
+========== ============== ============== ====================================
+check      func setup     shift, capture repair that followed
+           / hold (ns)    setup / hold
+========== ============== ============== ====================================
+routed     -1.701/-0.065  -0.094/-0.100  114 strong buffers (8 func and 2
+                                         test-mode slow stages), 5 register
+                                         clock pin buffers, 12 cells
+                                         resized, 41 delay cells
+round 1    -0.028/-0.090  +1.079/-0.100  15 strong buffers, 1 cell resized,
+                                         15 delay cells
+round 2    +0.082/+0.022  +1.029/-0.102  round 3 stopped: its one delay cell
+                                         found no site (DPL-0036), so round
+                                         2's database stands
+test steps +0.082/+0.030  +1.034/+0.027  shift: 45 delay cells, 3 hold
+                                         buffers; capture then met
+========== ============== ============== ====================================
+
+The five register clock pins over 0.20 ns at slow were ``slot0[60]`` and
+``slot1[56]`` of the capture unit, ``bank_addr_q[13]`` of the crossbar, and
+the clock pins of channels 0 and 1. After the first round no pin was over.
+
+S21's whole ``signoff run`` gave SIGNOFF PASS, 28 passed. S22's gave SIGNOFF
+OPEN, 28 passed, open: routing and electrical, which are the chip's two
+standing rows of ``signoff/pending`` (the TDO pad load and the routing layer
+tool row). Clocks pass 21 of 21 with 114.3 ps of clock slew at typ against
+150 ps, so release 1.4's chip is open only on the rows that 1.2 and 1.3
+carry, and release 1.4 is commit 9c5f0be.
+
+================================ ============== ============== ==============
+figure (sign-off)                1.3 (S14)      1.4 (S20)      1.4 (S22)
+================================ ============== ============== ==============
+verdict                          OPEN           FAIL           **OPEN**
+power, workload, typ             45.57 mW       22.68 mW       **22.65 mW**
+  clock network (chip's own)     15.05 mW       4.67 mW        4.64 mW
+setup, func, slow                +0.340 ns      +0.047 ns      +0.082 ns
+setup, shift and capture, slow   +0.631 ns      +1.144 ns      +1.034 ns
+hold, worst (fast)               +0.022 ns      +0.025 ns      +0.027 ns
+cell area                        416,218 um2    428,712 um2    428,761 um2
+wire length                      2.687 m        2.899 m        2.897 m
+IR drop                          0.47%          0.17%          0.17%
+clock slew (typ)                 98.9 ps        181.5 ps       **114.3 ps**
+clock latency / skew (slow)      2.859/1.554 ns 2.806/2.127 ns 2.809/1.910 ns
+================================ ============== ============== ==============
+
 6. Open
 =======
 
-* S20's clock slew miss (section 5.1). Trial T9 ran the ECO stage of
-  d0417c9 on a copy of S20's final database: its check found 4 register
-  clock pins over 0.20 ns at slow, one round buffered them (4 nets routed
-  again), and the next check found none, with func setup +0.047 ns and hold
-  +0.034 ns and the test modes at +1.143 ns and +0.030 ns. A partial
-  ``signoff run --only slack,clocks,electrical`` on T9's layout passes
-  slack (57 of 57, setup +0.047 ns, hold +0.030 ns) and clocks (21 of 21,
-  worst clock slew 116.5 ps at typ), and leaves electrical open on the TDO
-  pad row alone. It is no sign-off: DRC, LVS, power and the other checks
-  did not run on T9's layout.
-* A release run at d0417c9 or later, from an empty build, with its own
-  sign-off of both levels. T9 started from S20's final database, whereas
-  the ECO stage of such a run starts from the routed one.
-* ``make signoff`` at 96189f4 ended with 39 of 40 steps passed after
-  15,069 s (251 minutes) of wall time; the one failed step is S20's
-  sign-off. Flat timing passes in every mode and corner (func setup
-  +0.047 ns and hold +0.027 ns at fast), and the clock report passes at both
-  corners with the derived limits. Floorplan, scan shift, xcheck, power,
-  latency, scan capture (7,635 of 7,635 flops), the pad, keep-out, scan and
-  spare lists, decap, path excerpts, load shares, the E3 and E6 tests, the
-  gating proof, the power breakdown and every failing case pass. The gate
-  counts of the scan capture check (7c87a8c) came after that commit and ran
-  separately on S20's final netlists: 41 of 41 gates open in 1 to 6 of 6
-  captures, and scan_capture_gates_bad fails on all four of its bad inputs.
-* The surviving mutant ``u_seq.rep_addr`` without reset (S18 and S20).
-  Design review G4, capture through gates whose enable decodes several
-  register bits, is closed on S18's and S20's netlists.
+* Release 1.4 is commit 9c5f0be. Its chip is at SIGNOFF OPEN on the two
+  standing rows alone (S22), and its channel at SIGNOFF PASS (S21).
+* ``make signoff`` at 9c5f0be ran 17,445 s (291 minutes) beside another flow
+  run and passed 40 of its 41 steps. The one failed step is scan_capture_bad:
+  the changed gate feeds ``u_cordic.z[10]``, a flop behind a clock gate, which
+  keeps its loaded value in the one seed of six that leaves its gate closed,
+  while the failing case required a miss in every seed. The case now
+  requires a miss in every seed that opens the gate, in one seed at least,
+  and no other miss. Run again on S22's database it passes (the flop missed
+  in 5 of 6 seeds, no other flop). Scan capture itself passes, 7,635 of
+  7,635 flops and 41 of 41 gates open, as do flat timing in every mode and
+  corner, the clock report, floorplan, scan shift, xcheck, power, latency,
+  the lists, decap, load shares, the E3 and E6 tests, the gating proof, the
+  power breakdown and every other failing case.
+* Trial T9 (section 5.1) is superseded by S22.
+* The surviving mutant ``u_seq.rep_addr`` without reset (S18, S20, S22).

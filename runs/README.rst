@@ -411,6 +411,33 @@ folder.
      - 0 global
      - 0 (deck)
      - 428,712
+   * - S21
+     - channel
+     - 1.4, sign-off
+     - +0.101
+     - 0.000
+     - +0.058 fast
+     - 0 global
+     - 0 (deck)
+     - 168,153
+   * - S22
+     - chip
+     - 1.4, sign-off
+     - +0.082
+     - 0.000
+     - +0.027 shift
+     - 0 global
+     - 0 (deck)
+     - 428,761
+   * - S24
+     - chip
+     - 1.5, ECO rounds
+     - -0.352
+     - not kept
+     - -0.247
+     - not kept
+     - not run
+     - not kept
 
 Records:
 
@@ -434,9 +461,12 @@ Records:
   release 1.2, and S12, a trial of the E3 fix on S10's channel.
 * 011-release-1.3.rst: S13 to S16, the run for releases 1.2 and 1.3 with the
   E3 fix, its spares, E3 runs and base-layer XOR.
-* 012-release-1.4.rst: T4 to T9 and S17 to S20, the power recovery respin
+* 012-release-1.4.rst: T4 to T9 and S17 to S22, the power recovery respin
   with clock gating, errata E3 and E6 in the RTL, the closure of S18's
-  misses and the two builds' checksums.
+  misses, the two builds' checksums and the release run of 1.4.
+* 013-release-1.5.rst: S23, S24 and T10, errata E1 and E7 in the RTL of the
+  host crossing, the release run that stopped after its ECO rounds, and the
+  ECO trial with the fixed slow stage search.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -455,7 +485,11 @@ from synthesis, with release 1.3's channel views. S17 and S18 ran at
 from their own routed databases (run 012), and T5 is S18's ECO stage again
 at 21db485. T6 and T7 ran at b189c27 from the tree stage and were stopped
 in routing, and T8 is S18's ECO stage again at b189c27. S19 and S20 ran at
-96189f4 from an empty build, and T9 is S20's ECO stage again at d0417c9. From R2
+96189f4 from an empty build, and T9 is S20's ECO stage again at d0417c9.
+S21 and S22 ran at 9c5f0be from an empty build, and S23 and S24 beside them at
+fc1c95f; S23 (the channel, the same as S21) has no row, and S24 stopped after
+its ECO rounds, at its last check. T10 is S24's ECO repair again at c7ff9ef,
+from its database after round 2. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -464,6 +498,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S20) and channel_final.png (S19)
+report. The layout pictures chip_final.png (S22) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

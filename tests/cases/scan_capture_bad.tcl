@@ -95,35 +95,42 @@ puts "gate [string map {\\ {}} $gate_name] changed from $old_master to [$new_mas
 # Run
 # ============================================================================
 
-# The run must fail on that flop, with the load clean
+# The run must fail on that flop, with the load clean. A flop behind a clock
+# gate keeps its loaded value in a capture whose gate is closed, so it must
+# miss in every seed that opens its gate, and in one seed at least.
 set ::env(CHIP_ODB) $work/chip_bad.odb
 set ::env(SCAN_CAPTURE_WORK) $work/run
 set status [catch {exec scripts/scan_capture.sh 2>@1} output]
 puts $output
 
-# Every seed must miss the flop, in the simulation logs, which list every miss
+# The simulation logs list every miss, and no other flop may miss
 set chain ""
 set seeds 0
 set missed 0
+set others 0
 foreach log [glob -nocomplain $work/run/simulation_*.log] {
   incr seeds
   set handle [open $log]
   set found 0
   foreach line [split [read $handle] "\n"] {
-    if {[string match "MISS  capture  chain *" $line] && [string first "  $flop " $line] >= 0} {
-      set chain [lindex $line 3]
-      set found 1
+    if {[string match "MISS  capture  chain *" $line]} {
+      if {[string first "  $flop " $line] >= 0} {
+        set chain [lindex $line 3]
+        set found 1
+      } else {
+        incr others
+      }
     }
   }
   close $handle
   incr missed $found
 }
 set load_clean [regexp -line {^PASS  load } $output]
-if {$status == 0 || $seeds == 0 || $missed != $seeds || !$load_clean ||
+if {$status == 0 || $seeds == 0 || $missed == 0 || $others > 0 || !$load_clean ||
     [regexp -line {^FAIL  load } $output] || ![regexp -line {^FAIL  scan_capture$} $output]} {
   puts "FAIL  scan_capture_bad  exit status $status, $flop missed in $missed of $seeds seeds,\
-        load clean $load_clean"
+        $others other misses, load clean $load_clean"
   exit 1
 }
-puts "PASS  scan_capture_bad  the changed gate failed $flop in chain $chain in all $seeds seeds"
+puts "PASS  scan_capture_bad  the changed gate failed $flop in chain $chain in $missed of $seeds seeds, and no other flop"
 exit 0

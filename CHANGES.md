@@ -2,16 +2,36 @@
 
 Each release is named by its commit. The repository carries no tags.
 
-## 1.4 (in progress)
+## 1.5 (in progress)
 
-Release 1.4 is the power recovery respin: the same function, pads, outline,
-floorplan, power grid, spare cells and decap, with clock gating and smaller
-clock tree leaves, and with errata E3 and E6 fixed in the RTL. Its record is
-runs/012-release-1.4.rst. Its second run (S19, S20, at 96189f4) gives the
-channel SIGNOFF PASS and the chip 22.68 mW against the 41.0 mW goal (1.3:
-45.57 mW), with setup, hold, recovery and fanout met, but the chip is not
-signed off: SIGNOFF FAIL on clock slew at two register clock pins (181.5 ps
-against 150 ps), besides its two standing rows.
+Release 1.5 mends two ways in which a reset lost a host access without a
+flag, errata E1 and E7, in the RTL of the host crossing's tck half, on a new
+layout of the chip. The channel is unchanged.
+
+- Erratum E7: the tck half sampled the RST_N pad on TCK rises, so a RST_N
+  pulse with no TCK rise inside it, at a slow or stopped TCK, never reached
+  core_in_reset, and the pending access was taken as complete. RST_N now
+  clears a reset mark that every TCK rise sets, and the synchronizer samples
+  the mark (the pad in the test modes).
+- Erratum E1: TRST_N cleared the request level at once, so a launch followed
+  within one CLK period by TRST_N gave a pulse that the clk half might never
+  sample. TRST_N now lowers the request on the next TCK rise, through
+  core_in_reset, and only RST_N and TRST_N together clear it at once.
+- The RST_N minimum of 400 ns now holds at every TCK rate and with TCK
+  stopped (specification, section 3.4).
+- tests/host_reset covers both, with two faults in signoff/chip.toml.
+- The ECO's slow stage search no longer stops at a hold delay cell
+  (c7ff9ef). The release run S24 is not signed off (run 013).
+
+## 1.4
+
+Release 1.4 is commit 9c5f0be, the power recovery respin: the same function,
+pads, outline, floorplan, power grid, spare cells and decap, with clock
+gating and smaller clock tree leaves, and with errata E3 and E6 fixed in the
+RTL. Its record is runs/012-release-1.4.rst. Its release run (S21, S22) gives
+the channel SIGNOFF PASS and the chip SIGNOFF OPEN on its two standing rows,
+with 22.65 mW against the 41.0 mW goal (1.3: 45.57 mW) and 114.3 ps of clock
+slew. The earlier runs S18 and S20 failed, S20 on clock slew alone.
 
 - 37 clock gates (obb_clock_gate, sg13g2_slgcp_1 with SCAN_EN as test
   enable) hold 2,035 of the chip's 3,075 flip-flops, each opened by exactly
@@ -43,7 +63,7 @@ against 150 ps), besides its two standing rows.
   its read stage at each corner, from the SRAM's clock to output and its
   register's hold check, instead of a fixed 0.600 ns (96189f4).
 - The ECO rounds give every register clock pin over 0.20 ns of slew at slow
-  a buffer beside its register (d0417c9, trial T9 only).
+  a buffer beside its register (d0417c9).
 - The scan capture check counts each gate's open captures, fails on a gate
   that never opens, and loads the six decoded enables with seeds solved for
   them (7c87a8c).

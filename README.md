@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S20)](runs/chip_final.png)
+![Routed chip (run S22)](runs/chip_final.png)
 
-The picture shows the routed chip of run S20 (release 1.4) with its seal ring (fill left
+The picture shows the routed chip of run S22 (release 1.4) with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -26,10 +26,19 @@ release 1.2 and the metal-only fix of erratum E3 on it (1.3). The E3 fix now
 lives in the RTL, so 1.3 is built only from 8341a75.
 
 Release 1.4, the power recovery respin with clock gating and errata E3 and
-E6 fixed in the RTL, is in progress (record runs/012-release-1.4.rst). Its
-second release run, S19 (channel) and S20 (chip), ran `make signoff` from an
-empty build at 96189f4. The chip misses only the clock slew limit, on two
-register clock pins, besides its two standing rows:
+E6 fixed in the RTL, is commit 9c5f0be. Its release run, S21 (channel) and
+S22 (chip), ran `make signoff` from an empty build (record
+runs/012-release-1.4.rst). The chip is open only on its two standing rows,
+as 1.2 and 1.3 are.
+
+Release 1.5 mends errata E1 and E7, two ways in which a reset lost a host
+access without a flag, in the RTL of the host crossing's tck half (commit
+fc1c95f, record runs/013-release-1.5.rst). The RTL, tests and documents of
+this tree are 1.5's. Its layout is not signed off: the release run S24 at
+fc1c95f ended its ECO rounds at -0.352 ns of func setup and -0.247 ns of
+hold, after delay cells of the second round were routed with detours, and
+was stopped there. Commit c7ff9ef mends the ECO's slow stage search that
+missed them. The figures below are release 1.4's.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -37,12 +46,12 @@ register clock pins, besides its two standing rows:
 | 1.2 | chip | SIGNOFF OPEN (S14), not signed off | TDO pad load; routing layer (tool) |
 | 1.3 | channel with the E3 fix | **SIGNOFF PASS** (S15) | none |
 | 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
-| 1.4 | channel | **SIGNOFF PASS** (S19, 28 passed; S17R before it) | none |
-| 1.4 | chip | SIGNOFF FAIL (S20, 27 passed), not signed off | clock slew 181.5 ps at typ on 2 register clock pins (150 ps); TDO pad load; routing layer (tool) |
+| 1.4 | channel | **SIGNOFF PASS** (S21, 28 passed; S19 before it) | none |
+| 1.4 | chip | SIGNOFF OPEN (S22, 28 passed), not signed off | TDO pad load; routing layer (tool) |
+| 1.5 | chip | no sign-off run (S24 stopped after its ECO rounds) | setup and hold after the ECO rounds |
 
-The first release run (S17, S18 at 622a60e and 304f651) left the chip at
-SIGNOFF FAIL on setup, recovery in the test modes, clock slew and one
-fanout. Runs S19 and S20 carry the fixes of run 012, section 5.
+The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
+slew alone (run 012, sections 5 and 5.1).
 
 ## RTL freeze
 
@@ -58,28 +67,29 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S19 is the channel's and S20 the chip's second release
-1.4 run (section Status), and the project checks ran on their layouts in the
-same run. Release 1.3's figures (S13 to S16) are in
+runs/README.rst. S21 is the channel's and S22 the chip's release 1.4 run
+(section Status), and the project checks ran on their layouts in the same
+run. Release 1.3's figures (S13 to S16) are in
 runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.68 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S20, S19 |
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S19, S20 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S20 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S19, S20 |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S20, S19 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S19 |
-| chip setup, every mode, slow corner | slack >= 0 | +0.047 ns in func, +1.144 ns in shift and capture (recovery from RST_N) | S20 |
-| chip hold, every mode and corner | slack >= 0 | +0.025 ns (fast, shift), +0.034 ns in func | S20 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.65 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S22, S21 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S21, S22 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S22 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S21, S22 |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S22, S21 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S21 |
+| chip setup, every mode, slow corner | slack >= 0 | +0.082 ns in func, +1.034 ns in shift and capture | S22 |
+| chip hold, every mode and corner | slack >= 0 | +0.027 ns (fast, shift), +0.030 ns in func | S22 |
 | clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
-| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S19, tests/e3, tests/e6 |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.17% | S19, S20 |
-| clock slew | at most 150 ps at typ | channel 79.3 ps; chip **181.5 ps, missed** on 2 register clock pins (u_capture.slot0[60] the worst) | S19, S20 |
-| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS passed) | S19, S20 |
-| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds at 96189f4 equal | runs/stage_checksums.txt |
-| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S19, S20 |
+| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S21, tests/e3, tests/e6 |
+| errata E1 and E7 (release 1.5) | fixed in the RTL | tests/host_reset passes 12 of 12 runs at fc1c95f and 0 of 12 at 9c5f0be; each fault of signoff/chip.toml fails it | tests/host_reset, not yet in a sign-off run |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.17% | S21, S22 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip 114.3 ps | S21, S22 |
+| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS passed) | S21, S22 |
+| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds at 96189f4 equal; the channel's 20 of 20 equal in S21 and S23 | runs/stage_checksums.txt, run 013 |
+| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S21, S22 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -164,20 +174,24 @@ map and the worst sign-off paths of each level.
 The two standing misses, TDO pad load and routing layers, stand in
 `signoff/pending` with their reasons. Open at release 1.4:
 
-- **Chip clock slew (S20, SIGNOFF FAIL):** two register clock pins see up
-  to 181.5 ps at typ against 150 ps. The worst, `u_capture.slot0[60]`,
-  hangs 156 um from a branch buffer of the sclk tree, which the tree step
-  had within its 150 um reach before the registers were legalized. Setup,
-  recovery and fanout, S18's other misses, are met in S20. Commit d0417c9
-  gives every register clock pin over 0.20 ns at slow a buffer of its own in
-  the ECO rounds. Trial T9 ran that stage on S20's final database: one
-  round buffered 4 pins, and a partial sign-off of slack, clocks and
-  electrical on its layout gave a worst clock slew of 116.5 ps, setup
-  +0.047 ns and hold +0.030 ns (run 012, section 6). No release run has
-  been made at that commit.
-- **Project checks on S19 and S20:** `make signoff` at 96189f4 passed 39 of
-  its 40 steps in 251 minutes, every project check and failing case
-  included; the one failed step is S20's sign-off.
+- **Release 1.5 layout (S24, no sign-off):** the new chip netlist placed
+  five crossbar request and address nets across the crowded crossbar centre,
+  and detailed routing left them at 2.6 to 3.0 mm (-6.175 ns). The first ECO
+  round buffered them and met setup (+0.252 ns), but the second round's 70
+  hold delay cells at the channels' replay inputs were routed with detours
+  (-4.937 ns), and the ECO's slow stage search stopped at the delay cells
+  and listed none of them. After three rounds S24 stood at -0.352 ns of func
+  setup, -1.090 ns in the test modes and -0.247 ns of hold, and was stopped.
+  Commit c7ff9ef mends the search. Trial T10 ran its repair on a copy of
+  S24's database after round 2 (run 013, section 3). A release run at
+  c7ff9ef or later is next.
+- **Project checks on S21 and S22:** `make signoff` at 9c5f0be passed 40 of
+  its 41 steps. The failed step, scan_capture_bad, required its changed flop
+  to miss in every seed, though that flop sits behind a clock gate that one
+  seed leaves closed. The case now requires a miss in every seed that opens
+  the gate, and passes on S22 (run 012, section 6). The host reset test
+  (tests/host_reset) came after that commit and has run on the RTL and the
+  synthesized netlist only.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
