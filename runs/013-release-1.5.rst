@@ -112,7 +112,19 @@ T10 copied S24's database after round 2 into a build of its own at c7ff9ef
 and ran the ECO stage's check, repair and checks again with four threads.
 The fixed search lists 29 slow stages in func, where S24's listed none. The
 repair buffered 68 nets and one register clock pin and routed 113 nets
-again.
+again. Its next checks gave:
+
+========== ============== ==============
+check      func setup     shift, capture
+           / hold (ns)    setup / hold
+========== ============== ==============
+S24 rnd 2  -4.937/-0.068  +0.789/-0.082
+T10        +0.009/-0.339  -0.875/-0.339
+========== ============== ==============
+
+The detoured stages are mended and func setup is met, but hold is worse, and
+setup in the test modes misses. T10 was stopped in its second repair, before
+its paths were read, so the cause of the test-mode miss is not known.
 
 4. Open
 =======

@@ -183,8 +183,9 @@ The two standing misses, TDO pad load and routing layers, stand in
   and listed none of them. After three rounds S24 stood at -0.352 ns of func
   setup, -1.090 ns in the test modes and -0.247 ns of hold, and was stopped.
   Commit c7ff9ef mends the search. Trial T10 ran its repair on a copy of
-  S24's database after round 2 (run 013, section 3). A release run at
-  c7ff9ef or later is next.
+  S24's database after round 2: func setup +0.009 ns, but hold -0.339 ns
+  and -0.875 ns of setup in the test modes, with the cause not yet read
+  (run 013, section 3). A release run at c7ff9ef or later is next.
 - **Project checks on S21 and S22:** `make signoff` at 9c5f0be passed 40 of
   its 41 steps. The failed step, scan_capture_bad, required its changed flop
   to miss in every seed, though that flop sits behind a clock gate that one
