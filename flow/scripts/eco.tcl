@@ -194,8 +194,14 @@ proc mend_hold_endpoints { cell reserve } {
     while { [$block findInst eco_hold_$index] ne "NULL" } {
       incr index
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
+    # The cell goes beside the pin itself. A channel's origin is its far
+    # corner, up to 620 um from its replay and reset inputs, and in S24 the
+    # delay cells placed there drove detoured nets of up to 6.9 ns of slew.
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
