@@ -294,7 +294,9 @@ TRST_N during a host access                 the tck half clears and lowers the r
                                             next TCK rise; the clk half finishes an access
                                             already started and drops one not yet started,
                                             setting status DROPPED, however soon after the
-                                            launch TRST_N falls
+                                            launch TRST_N falls; a read so finished returns
+                                            no word, since RDATA clears with the tck half,
+                                            and the host repeats it
 RST_N and TRST_N together                   both halves clear; an access not finished is lost
                                             and no flag is left
 =========================================== ==================================================

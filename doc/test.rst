@@ -275,14 +275,15 @@ test                        run
 10.1 Host access across a reset
 -------------------------------
 
-``tests/host_reset/host_reset_test.sh`` holds the host crossing to the rule of
-the interface specification (section 7) that an access cut by a reset is
-carried out or dropped with a flag, and never lost. Its bench
-(``tests/host_reset/host_reset_tb.sv``) drives the chip's pins alone, with the
-board's TAP driver. Each attempt launches one access by a HOST scan, starts a
-reset a set time after the TCK rise that ends Update-DR, and then polls STATUS
-until PENDING and CORE_IN_RESET read 0, captures HOST and reads the result
-back. The attempts are listed below.
+``tests/host_reset/host_reset_test.sh`` holds the host crossing to the rules
+of the interface specification (section 7) for an access cut by a reset. An
+access cut by RST_N or TRST_N alone is carried out or dropped with a flag, and
+never lost. An access cut by RST_N and TRST_N together may be lost, and no
+flag is left. The bench (``tests/host_reset/host_reset_tb.sv``) drives the
+chip's pins alone, with the board's TAP driver. Each attempt launches one
+access by a HOST scan, starts a reset a set time after the TCK rise that ends
+Update-DR, and then polls STATUS until PENDING and CORE_IN_RESET read 0,
+captures HOST and reads the result back. The attempts are listed below.
 
 ==== ============================== ===================================== ========
 case access                         reset and TCK                         attempts
@@ -300,43 +301,112 @@ d    write of snapshot word 0x547   TRST_N 0.1 to 7.2 ns after the        288
                                     launch in steps of 0.1 ns, held 50
                                     to 400 ns with TMS high, TCK at
                                     10 MHz, launch at four phases to CLK
+e    write of word 0x547, or read   RST_N and TRST_N falling together     96
+     of it after a completed read   0.1 to 105 ns after the launch, TMS
+     of word 0x2C1, then a write    high, RST_N for 400 ns and TRST_N
+     of word 0x613 and a read of    for 50 ns (TRST_N released first)
+     it                             or 450 ns (RST_N released first),
+                                    TCK at 1 MHz, 10 MHz, or stopped low
+                                    until 0.1 to 2.2 us after the pulses
+                                    end
+f    write of word 0x547, or read   TCK stopped high after the launch,    20
+     of it after a completed read   RST_N for 400 ns, 0 to 90 ns after
+     of word 0x2C1                  it, TCK back 0.5 to 2.7 us after
+                                    the launch
 ==== ============================== ===================================== ========
 
-An attempt passes when the access is carried out or flagged, DROPPED of HOST
-for RST_N and DROPPED of the sequencer STATUS (0x0A02) for TRST_N, and a read
-that is not flagged must return its own word. A write is carried out when the
-word reads back with the new value. A probe carried out before RST_N leaves no
-trace, because RST_N clears LATENCY, so it counts as carried out only when
-LATENCY reads 4 afterwards. In cases a to c RST_N begins before the first TCK
+In cases a to d and f an attempt passes when the access is carried out or
+flagged, DROPPED of HOST for RST_N and DROPPED of the sequencer STATUS
+(0x0A02) for TRST_N, and a read that is not flagged must return its own word.
+A write is carried out when the word reads back with the new value, and a read
+when RDATA holds its word. A probe carried out before RST_N leaves no trace,
+because RST_N clears LATENCY, so it counts as carried out only when LATENCY
+reads 4 afterwards. In cases a to c and f RST_N begins before the first TCK
 rise after the launch, so core_in_reset rises on the second rise, before the
 acknowledge can lower PENDING on the fourth (specification, section 3.2). The
 bench therefore also requires DROPPED of HOST in every attempt of these cases,
-carried out or not. The four cases run side by side for seeds 1 to 3 in under
+carried out or not. The six cases run four at a time for seeds 1 to 3 in under
 a minute.
 
-Two faults of ``signoff/chip.toml`` take the fix out of the tck half again.
-``host_reset_no_mark`` feeds the core reset synchronizer from the RST_N pad,
-and ``host_reset_trst_clear`` lets TRST_N alone clear the request level. The
-table gives the attempts lost, neither carried out nor flagged, at seed 1,
-run on the RTL of commit fc1c95f with each patch and on the RTL of the commit
-before it. Every case with a lost attempt fails at seeds 2 and 3 as well.
+Case e takes each reset at its minimum length from the specification (section
+3.4), and TRST_N outlasts RST_N by its own minimum when RST_N is released
+first. With TRST_N low the controller is reset, so the host returns to
+Run-Test/Idle after the pulses and selects HOST again. The interface
+specification (section 7) says that RST_N and TRST_N together clear both
+halves, and that an access not finished is lost and no flag is left. An
+attempt of case e passes when all of the following hold:
 
-====================== ======== ======== ======== =========
-RTL                    case a   case b   case c   case d
-====================== ======== ======== ======== =========
-fc1c95f                0        0        0        0
-fc1c95f, no_mark       27       13       15       0
-fc1c95f, trst_clear    0        0        0        129
-9c5f0be (before fix)   27       13       15       129
-====================== ======== ======== ======== =========
+* STATUS reads PENDING and CORE_IN_RESET at 0 within 40 polls after the
+  pulses.
+* DROPPED of HOST and DROPPED of the sequencer STATUS both read 0.
+* A write leaves the word at exactly its old or its new value.
+* A read leaves RDATA at its own word or at 0, the value of RDATA after TRST_N
+  (interface specification, section 2.3), and never at the previous read's
+  word.
+* The next access, a write of word 0x613 and a read of it, returns the written
+  value and sets no flag.
+
+A write that leaves the old value and a read that leaves RDATA at 0 are
+counted as lost as allowed. A flag, and a value that breaks the rules above,
+fail the attempt and are counted as flagged or wrong. On the current RTL every
+seed from 1 to 3 gives 24 writes carried out, 24 writes and 48 reads lost as
+allowed, and no attempt flagged or wrong. A write is lost when the resets fall
+45 ns or less after the launch, before the clk half has written the bank, and
+carried out when they fall 55 ns or more after it. The sweep has no point in
+between. No read is carried out, because the tck half stores RDATA only on the
+fourth TCK rise after the acknowledge rises, later than every reset of the
+sweep. Case e therefore holds a read only to the outcome RDATA 0.
+
+Three faults take one part of the documented behaviour out of the tck half.
+``host_reset_no_mark`` feeds the core reset synchronizer from the RST_N pad,
+and ``host_reset_trst_clear`` lets TRST_N alone clear the request level. Both
+are faults of ``signoff/chip.toml``. ``tests/host_reset/rdata_keep.patch``
+takes the TRST_N clear off the read data register, so RDATA keeps the last
+read's word across both resets. It is applied to a copy of rtl/ by
+``patch -p1`` like the other two, but it is not a fault of
+``signoff/chip.toml``, so sign-off does not run it. The table gives, at seed 1,
+the attempts lost (neither carried out nor flagged) in cases a to d and f, and
+the attempts flagged or wrong in case e. It was run on the RTL of commit
+fc1c95f with each patch and on the RTL of the commit before it.
+
+====================== ======== ======== ======== ========= ======== ========
+RTL                    case a   case b   case c   case d    case e   case f
+====================== ======== ======== ======== ========= ======== ========
+fc1c95f                0        0        0        0         0        0
+fc1c95f, no_mark       27       13       15       0         0        15
+fc1c95f, trst_clear    0        0        0        129       0        0
+fc1c95f, rdata_keep    0        0        0        0         48       0
+9c5f0be (before fix)   27       13       15       129       0        15
+====================== ======== ======== ======== ========= ======== ========
 
 Of the 27 in case a, 26 are the 1 MHz attempts and one is at 2.5 MHz, where
 the one TCK rise in the pulse meets the rising RST_N. In case c the other 3
 attempts are writes carried out before RST_N and not flagged, which fail the
-flag check.
+flag check. In case f without the reset mark, TCK held high through the pulse
+gives the synchronizer no rise while RST_N is low, so no attempt is flagged.
+Nine of the ten reads and the 6 writes with RST_N up to about 47 ns after the
+launch are lost. The other 4 writes and the read with RST_N 86 ns after the
+launch are carried out without the flag. With rdata_keep, every read of case e
+returns the previous read's word (word 0x2C1) with no flag, and case e fails
+at seeds 2 and 3 with the same 48. Case e passes with the first two faults and
+on 9c5f0be, because neither change touches the two resets together. At seeds
+2 and 3 every case with a lost, flagged or wrong attempt at seed 1 fails
+again, with the same counts in cases a to c and e, 121 and 148 lost in case d,
+and 15 and 14 lost in case f.
 
 Case d loses an attempt whenever no CLK rise falls between the launch and
 TRST_N, and only then. On the fixed RTL all attempts of cases a to d are
 flagged and none of case d is carried out, because the clk half sees TRST_N before the request, so
 the test never sees a write carried out across TRST_N. Later points of the
-handshake are swept by the chip testbench's reset_tap run.
+handshake are swept by the chip testbench's reset_tap run, with writes only.
+
+A read cut by TRST_N alone is held by no case, because case d launches
+writes only. A read that the clk half has started before it sees TRST_N is
+finished there without a flag, and returns no word, because TRST_N clears
+RDATA and the acknowledge synchronizer of the tck half (interface
+specification, section 7). The host then captures RDATA 0 with no flag, and
+cannot tell it from a word of 0 unless it knows of the TRST_N. A probe run of
+case e's read sweep with RST_N held high (TRST_N for 50 ns, TCK at 10 MHz and
+stopped low, TRST_N 0.1 to 115 ns after the launch in steps of 5 ns, seed 1)
+gave RDATA 0 with no flag in 41 of 48 reads. Only the reads with TRST_N up to
+about 15 ns after the launch were flagged, in the sequencer STATUS.

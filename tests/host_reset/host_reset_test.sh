@@ -15,7 +15,7 @@ seeds=("$@")
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3)
 work=${HOST_RESET_WORK:-build/host-reset-test}
 rtl=${HOST_RESET_RTL:-rtl}
-cases=(a b c d)
+cases=(a b c d e f)
 
 fail() {
     echo "FAIL  host_reset  $*"
@@ -99,11 +99,14 @@ fi
 # Runs
 # ============================================================================
 
-# The four cases of a seed run side by side
+# The cases of a seed run side by side, at most four at once
 total=0
 passed=0
 for seed in "${seeds[@]}"; do
     for name in "${cases[@]}"; do
+        while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+            wait -n
+        done
         (timeout 600 "$obj/bench" "+verilator+seed+$seed" "+case=$name" >"$work/seed$seed-$name.log" 2>&1
          echo "exit status $?" >>"$work/seed$seed-$name.log") &
     done
@@ -119,7 +122,7 @@ for seed in "${seeds[@]}"; do
         fi
         summary=$(grep -m1 "^case $name: " "$log")
         echo "$verdict  host_reset  seed $seed  ${summary:-case $name: no summary printed}  ($log)"
-        grep "^case d phase" "$log" | sed 's/^/      /'
+        grep -E "^case (d phase|e sweep)" "$log" | sed 's/^/      /'
         grep -E "^(ERROR|BENCH FAIL|exit status [1-9])" "$log" | head -n 8 | sed 's/^/      /'
     done
 done
