@@ -73,6 +73,7 @@ step load-share   env LOAD_SHARE_OUTPUT=build/handoff/load_share.txt tests/load_
 step e3-test      tests/e3/e3_test.sh
 step e6-test      tests/e6/e6_test.sh
 step host-reset   tests/host_reset/host_reset_test.sh
+step host-reset-netlist tests/host_reset/netlist_test.sh
 step e6-scan      env CHANNEL_ODB=build/channel/6_final.odb tests/e6/e6_scan.sh
 step gating       tests/gating/prove.sh
 step power-breakdown python3 scripts/power_breakdown.py build/signoff/chip-full build/signoff/channel-full \

@@ -141,7 +141,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/clock_report.tcl | clock latency at ports, channels and SRAMs, every SRAM on its output registers' branch and never behind a gate, every clock gate with its registers, skew and enable slack, no gate in series |
 | tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
 | tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
-| tests/host_reset/host_reset_test.sh | errata E1 and E7: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged (failing cases: the faults of signoff/chip.toml) |
+| tests/host_reset/host_reset_test.sh | errata E1 and E7: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, and both together held to their documented outcome; tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists) |
 | scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
 | tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
 | scripts/stage_checksums.py | stage outputs of two builds compared by checksum |
