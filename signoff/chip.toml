@@ -118,6 +118,13 @@ modes  = ["func"]
 reason = "core reset state into the tck half. RST_N clears the reset mark, which the next TCK rise sets, and u_reset_sync takes the mark to core_in_reset"
 
 [[crossing]]
+scheme = "other"
+from   = ["RST_N", "TRST_N"]
+to     = ["u_core.u_hostif.u_tck_half.req_level*"]
+modes  = ["func"]
+reason = "the request level is cleared asynchronously only when RST_N and TRST_N are both low, as at power-up. TRST_N alone asserts core_in_reset, which lowers the request on the next TCK rise, so the clk half sees a request raised just before TRST_N together with its synchronized TRST_N"
+
+[[crossing]]
 scheme = "reset"
 from   = ["RST_N"]
 modes  = ["func"]
@@ -128,13 +135,6 @@ scheme = "synchroniser"
 from   = ["TRST_N"]
 to     = ["u_core.u_hostif.u_clk_half.u_trst_sync.sync_meta*"]
 reason = "TAP reset state into the clk half of the host crossing"
-
-[[crossing]]
-scheme = "other"
-from   = ["RST_N", "TRST_N"]
-to     = ["u_core.u_hostif.u_tck_half.req_level*"]
-modes  = ["func"]
-reason = "the request level is cleared asynchronously only when RST_N and TRST_N are both low, as at power-up. TRST_N alone asserts core_in_reset, which lowers the request on the next TCK rise, so the clk half sees a request raised just before TRST_N together with its synchronized TRST_N"
 
 [[crossing]]
 scheme = "other"
