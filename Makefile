@@ -128,6 +128,7 @@ STAMP_cts       := flow/scripts/common.tcl flow/scripts/cts.tcl flow/scripts/mac
 STAMP_hold      := flow/scripts/common.tcl flow/scripts/test_repair.tcl $(SDC_FILE)
 STAMP_droute    := flow/scripts/common.tcl flow/scripts/droute.tcl
 STAMP_eco       := flow/scripts/common.tcl flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+STAMP_fix       := flow/scripts/common.tcl flow/scripts/eco_fix.tcl
 STREAM_SCRIPT   ?= flow/scripts/stream.py
 STAMP_stream    := $(STREAM_SCRIPT) flow/scripts/fill.py $(BLOCK_GDS)
 
@@ -148,6 +149,8 @@ SETTINGS_droute    := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGI
                       SETUP_MARGIN HOLD_MARGIN
 SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL ECO_ROUNDS \
                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW
+SETTINGS_fix       := ROUTING_LAYERS FILL_CELLS GROUTE_ARGS ECO_FANOUT_BUFFER ECO_BLOCK_HOLD_MARGIN ECO_BLOCK_HOLD_CELL \
+                      ECO_HOLD_BLOCKS ECO_MEND_SETUP WIRE_MODEL
 SETTINGS_stream    := CELL_GDS FILL_LAYERS FILL_EDGE FILL_ORIGIN_STEPS $(STREAM_SETTINGS)
 
 FORCE:
@@ -219,7 +222,7 @@ $(B)/5_route.odb: $(B)/4_hold.odb $(B)/droute.stamp
 	$(TIMED) $(OPENROAD) flow/scripts/droute.tcl 2>&1 | tee $(B)/logs/5_route.log
 
 # Extraction and repair rounds, each step in a session of its own
-$(B)/6_final.odb: $(B)/5_route.odb $(B)/eco.stamp
+$(B)/6_eco.rounds: $(B)/5_route.odb $(B)/eco.stamp
 	cp $(B)/5_route.odb $(B)/6_eco.odb
 	cp $(B)/reports/5_route_drc.rpt $(B)/reports/6_route_drc.rpt
 	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt $(B)/6_eco_clock_pins.txt
@@ -236,10 +239,16 @@ $(B)/6_final.odb: $(B)/5_route.odb $(B)/eco.stamp
 	  ECO_STEP=repair $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log \
 	    || { echo "ECO round $$rounds failed, the last routed database stands" | tee -a $(B)/logs/6_eco.log; break; }; \
 	done; \
-	echo $$rounds > $(B)/6_eco.rounds
+	echo $$rounds > $(B)/6_eco.rounds.tmp
 	for mode in shift capture; do \
 	  SIGNOFF_MODE=$$mode ECO_STEP=test $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log || exit 1; \
 	done
+	mv $(B)/6_eco.rounds.tmp $(B)/6_eco.rounds
+
+# Diodes and fanout splits for what the last route left, then the final
+# database
+$(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
+	$(TIMED) $(OPENROAD) flow/scripts/eco_fix.tcl 2>&1 | tee $(B)/logs/6_fix.log
 	ECO_STEP=final $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log
 
 # A block's fill goes into its own GDS, which is the layout the chip reads

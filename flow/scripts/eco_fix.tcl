@@ -1,0 +1,260 @@
+# ============================================================================
+# eco_fix.tcl : diodes, fanout and channel pin hold on the routed database
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_db $build/6_eco.odb
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_$corner.spef
+}
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode sg13g2_antennanp
+
+# Nets that break an antenna rule
+# The last ECO step repairs its own antennas and then routes once more, and
+# that route can leave a net over its ratio again, as on two nets of delay
+# cells in the 1.5 release run (ratios 223 and 206 against 200).
+proc antenna_nets { report } {
+  check_antennas -report_file $report
+  set nets {}
+  set name ""
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^Net:\s+(\S+)} $line -> name] } {
+      continue
+    }
+    if { $name ne "" && [string match "*VIOLATED*" $line] } {
+      lappend nets $name
+      set name ""
+    }
+  }
+  close $handle
+  return $nets
+}
+
+# Loads of a net, diodes aside
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::diode } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Driver pins over the fanout limit
+# The ECO rounds judge slew and load but not fanout, and in the 1.5 release
+# run a hold delay cell left a reset buffer with 9 loads against the limit
+# of 8. Pads are left to sign-off, as in the rounds.
+proc fanout_pins { } {
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+\s+)?\(VIOLATED\)} $line -> pin limit fanout] } {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      if { $iterm eq "NULL" || ![drivable $iterm] } {
+        continue
+      }
+      # Sign-off counts a diode as load but not as fanout
+      set diodes 0
+      foreach load [[$iterm getNet] getITerms] {
+        if { [[[$load getInst] getMaster] getName] eq $::diode } {
+          incr diodes
+        }
+      }
+      if { $fanout - $diodes > $limit } {
+        lappend pins [list $iterm $limit [expr { $fanout - $diodes }]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc drivable { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { ![$master isBlock] && ![$master isPad] && ![string match u_pad_* [[$iterm getInst] getName]] }]
+}
+
+proc pin_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Channel input pins under the hold margin
+# Timed through the channel's own netlist, hold at these pins reads worse
+# than through its Liberty view: in the 1.5 release run, -0.010 ns in flat
+# timing at channel 1's reset and configuration pins, where the view gave
+# +0.016. Each such pin with setup slack to spare gets a short delay cell
+# beside it. The parasitics are those of the last check.
+proc block_hold_pins { margin reserve } {
+  set pins [lmap path [sta::find_timing_paths -path_delay min -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $margin -scenes fast] { $path pin }]
+  set found {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ni $::env(ECO_HOLD_BLOCKS) } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup < $reserve } {
+      puts "Channel pin [get_full_name $pin] kept: setup slack $setup ns"
+      continue
+    }
+    lappend found [list $pin [get_property $pin slack_min]]
+  }
+  return $found
+}
+
+set antenna [antenna_nets $reports/6_fix_antenna_before.rpt]
+set fanout [fanout_pins]
+set hold_pins [block_hold_pins $::env(ECO_BLOCK_HOLD_MARGIN) $::env(ECO_MEND_SETUP)]
+puts "Antenna nets after the ECO rounds: [llength $antenna], pins over fanout: [llength $fanout],\
+  channel pins under the hold margin: [llength $hold_pins]"
+if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 } {
+  exit
+}
+
+remove_fillers
+routing_adjustments
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set touched {}
+
+# Fanout splits
+# The cell load furthest from the driver and its nearest neighbours move to
+# one new buffer among them, just enough to bring the driver to its limit.
+set index 0
+foreach entry $fanout {
+  lassign $entry driver limit count
+  set net [$driver getNet]
+  set name [$net getName]
+  set loads [lmap iterm [net_loads $net] { expr { [drivable $iterm] ? $iterm : [continue] } }]
+  set moved [expr { $count - $limit + 1 }]
+  lassign [pin_xy $driver] driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > $far_distance } {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  lassign [pin_xy $far] far_x far_y
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [pin_xy $iterm] x y
+    list [expr { abs($x - $far_x) + abs($y - $far_y) }] $iterm
+  }]]
+  set group [lmap entry [lrange $ranked 0 [expr { $moved - 1 }]] { lindex $entry 1 }]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [pin_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  while { [$block findInst eco_fanout_$index] ne "NULL" } {
+    incr index
+  }
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set pins [lmap iterm $group { dict get $sta_pins $iterm }]
+  insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $pins \
+    -location [list [expr { double($sum_x) / [llength $group] / $dbu }] [expr { double($sum_y) / [llength $group] / $dbu }]] \
+    -buffer_name eco_fanout_$index -net_name eco_fanout_net_$index
+  puts "Buffer eco_fanout_$index on $name for [llength $group] of its $count loads:\
+    [join [lmap iterm $group { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] {, }]"
+  lappend touched $name
+  incr index
+}
+
+# Delay cells at the channel pins
+set index 0
+foreach entry $hold_pins {
+  lassign $entry pin hold
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched [[$iterm getNet] getName]
+  while { [$block findInst eco_pin_hold_$index] ne "NULL" } {
+    incr index
+  }
+  lassign [pin_xy $iterm] x y
+  insert_buffer -buffer_cell $::env(ECO_BLOCK_HOLD_CELL) -load_pins [list $pin] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_pin_hold_$index -net_name eco_pin_hold_net_$index
+  puts "Delay cell eco_pin_hold_$index at [get_full_name $pin]: hold [format %.3f $hold] ns before"
+  incr index
+}
+
+# Diode beside each gate pin
+set master [[ord::get_db] findMaster $diode]
+set index 0
+foreach name $antenna {
+  set net [$block findNet $name]
+  foreach iterm [net_loads $net] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    while { [$block findInst eco_antenna_$index] ne "NULL" } {
+      incr index
+    }
+    lassign [pin_xy $iterm] x y
+    set inst [odb::dbInst_create $block $master eco_antenna_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    puts "Diode eco_antenna_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name"
+  }
+  lappend touched $name
+}
+
+# Only the new cells move in legalizing
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -verbose {*}$::env(GROUTE_ARGS)
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+set antenna [antenna_nets $reports/6_fix_antenna_after.rpt]
+set fanout [fanout_pins]
+puts "After the fixes: antenna nets [llength $antenna], pins over fanout: [llength $fanout]"
+write_db $build/6_eco.odb
+file copy -force $reports/6_eco_drc.rpt $reports/6_route_drc.rpt
