@@ -319,7 +319,8 @@ verilator --binary --timing -O1 -j "$threads" --top-module scan_capture_tb \
 # ============================================================================
 # A random state opens a gate whose enable is the AND of n register bits in
 # one capture of 2^n, and the pass record's gate needs 15 (pass_cycle at
-# PASS_LAST, 9359). The bench's pattern source is linear in its seed, so each
+# PASS_LAST, 9359). The replay gate needs only rep_req, but no random seed
+# loaded it with 1 on the 1.5 netlists. The bench's pattern source is linear in its seed, so each
 # state below is loaded by solving for a seed over GF(2). Gates whose states
 # agree share a seed. The gate counts then show whether each one opened.
 cat >directed_states.txt <<'EOF'
@@ -349,6 +350,8 @@ u_core.u_seq.u_gate_probe_addr.u_cell
 u_core.u_seq.u_gate_pass_record.u_cell
     u_core.u_seq.pass_active[0]=1
     u_core.u_seq.pass_cycle[13:0]=9359
+u_core.u_seq.u_gate_replay.u_cell
+    u_core.u_seq.rep_req[0]=1
 EOF
 
 python3 - elements.txt scan_capture_sizes.svh mapping.txt directed_states.txt directed_seeds.txt <<'PYTHON'
@@ -379,6 +382,11 @@ with open(mapping) as handle:
             flop, registers = line.split(" : ")
             for register in registers.split():
                 source[register] = flop_source[flop.strip()]
+        elif section == "inverted":
+            flop, registers = line.split(" : ")
+            for register in registers.split():
+                bit, inversion = flop_source[flop.strip()]
+                source[register] = (bit, inversion ^ 1)
 
 # Register bits of each gate's state
 gates = []

@@ -69,6 +69,7 @@ class RtlLevel:
         self.constants = []
         self.unused = []
         self.unplaced = []
+        self.inverted = set()
 
         before_names = before["netnames"]
         self.aliases = {}
@@ -90,6 +91,13 @@ class RtlLevel:
             select = cell_name[len("$driver$"):]
             q_bits = cell["connections"]["Q"]
             self.widths[select] = len(q_bits)
+            # Every resettable flop of the kit clears to 0, so synthesis builds
+            # a bit that is loaded with 1 at reset from one that holds the
+            # complement, and absorbs the inverters at D and Q into the logic
+            # (core_reset_seen, release 1.5)
+            for bit, value in enumerate(cell["connections"].get("AD", [])):
+                if value == "1":
+                    self.inverted.add((select, bit))
             variable = before_names.get(strip_selects(select))
             if select == strip_selects(select) and (variable is None or len(variable["bits"]) != len(q_bits)):
                 sys.exit(f"FAIL  register {select} is not driven as a whole by one process")
@@ -225,6 +233,9 @@ def main():
                 level, prefix = chip, ""
             net = re.sub(r"_reg$", "", flop)
             registers = [(prefix + select, bit) for select, bit in level.registers_of(net)]
+            stored = {(select, bit) in level.inverted for select, bit in level.registers_of(net)}
+            if len(stored) > 1:
+                sys.exit(f"FAIL  {name} stands for registers of either polarity")
             if not registers:
                 unmatched.append(name)
             for register in registers:
@@ -250,6 +261,7 @@ def main():
                 "chain": c, "name": name, "edge": edge, "registers": registers,
                 "observed": observed, "load_back": load_cycle, "unload": unload_sample,
                 "inversion_in": inversion, "inversion_out": (tails[c] + inversion) % 2,
+                "stored_inverted": stored == {True},
             })
 
     # The RTL holds one value for a register bit, so two netlist flops cannot
@@ -308,7 +320,7 @@ def main():
     targets = {}
     for index, e in enumerate(elements):
         for select, bit in e["registers"]:
-            targets.setdefault(select, []).append((bit, f"loaded[{index}]"))
+            targets.setdefault(select, []).append((bit, f"{'~' if e['stored_inverted'] else ''}loaded[{index}]"))
     for select, bit, value in constants:
         targets.setdefault(select, []).append((bit, f"1'b{value}"))
     widest = max(widths.values())
@@ -338,13 +350,13 @@ def main():
     readers = {}
     for index, e in enumerate(elements):
         for select, bit in e["registers"][:1]:
-            readers.setdefault(select, []).append((bit, index))
+            readers.setdefault(select, []).append((bit, index, e["stored_inverted"]))
     for select in sorted(readers):
         width = widths[select]
         lines.append(f"  value = '0;")
         lines.append(f"  value[{width - 1}:0] = rtl.{select};")
-        for bit, index in readers[select]:
-            lines.append(f"  captured_rtl[{index}] = value[{bit}];")
+        for bit, index, inverted in readers[select]:
+            lines.append(f"  captured_rtl[{index}] = {'~' if inverted else ''}value[{bit}];")
     lines += ["endtask", "", "task automatic copy_srams();"]
     for name, master in sorted(srams):
         gate_model = f"gate.\\{name} "
@@ -374,6 +386,10 @@ def main():
         handle.write(f"merged {len(merged)}\n")
         for e in merged:
             handle.write(f"  {e['name']} : {' '.join(f'{s}[{b}]' for s, b in e['registers'])}\n")
+        inverted = [e for e in elements if e["stored_inverted"]]
+        handle.write(f"inverted {len(inverted)}\n")
+        for e in inverted:
+            handle.write(f"  {e['name']} : {' '.join(f'{s}[{b}]' for s, b in e['registers'])}\n")
         for title, items in (("unmatched_flops", unmatched), ("unobserved_flops", unobserved),
                              ("lockup_latches", lockups), ("spare_flops", spares), ("loose_flops", loose),
                              ("duplicated_flops", duplicated),
@@ -390,6 +406,8 @@ def main():
     print(f"note  RTL register bits without a flop: {len(missing)} held at reset, "
           f"{len(constants)} set to their constant, {len(dropped)} without fanout")
     print(f"note  lockup latches on the chains: {' '.join(lockups) or 'none'}")
+    print(f"note  flops holding their register inverted: "
+          f"{' '.join(e['name'] for e in elements if e['stored_inverted']) or 'none'}")
     for name in unobserved:
         print(f"FAIL  unobserved  {name}  rising-edge flop directly ahead of a falling-edge flop "
               f"without a lockup latch, so the first unload edge overwrites its captured value")
