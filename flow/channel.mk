@@ -119,9 +119,9 @@ export ECO_CLOCK_SLEW      := 0
 # A cell output over its fanout limit after the last round gets a buffer
 # for its furthest loads (eco_fix.tcl).
 export ECO_FANOUT_BUFFER   := sg13g2_buf_4
-# A channel input pin under this hold slack at fast after the last round
+# A channel input pin under this hold or removal slack at fast after the last round
 # gets a short delay cell beside it (eco_fix.tcl).
-export ECO_BLOCK_HOLD_MARGIN := 0.05
+export ECO_BLOCK_HOLD_MARGIN := 0.10
 export ECO_BLOCK_HOLD_CELL   := sg13g2_dlygate4sd1_1
 export ECO_HOLD_BLOCKS       := obb_channel
 export CELL_GDS            := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

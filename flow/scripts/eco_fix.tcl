@@ -10,6 +10,8 @@ read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_eco_$corner.spef
 }
+# The channels' reset pins carry removal checks, as in sign-off
+sta::set_recovery_removal_checks_enabled 1
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 
 set reports $build/reports
@@ -96,10 +98,12 @@ proc pin_xy { iterm } {
 
 # Channel input pins under the hold margin
 # Timed through the channel's own netlist, hold at these pins reads worse
-# than through its Liberty view: in the 1.5 release run, -0.010 ns in flat
-# timing at channel 1's reset and configuration pins, where the view gave
-# +0.016. Each such pin with setup slack to spare gets a short delay cell
-# beside it. The parasitics are those of the last check.
+# than through its Liberty view: in the 1.5 release run, flat timing gave
+# -0.010 ns of removal behind channel 1's reset pin, where the view gave
+# +0.07, and -0.006 ns behind cfg_wdata[27], where it gave +0.037. Each
+# pin under the margin with setup slack to spare gets a short delay cell
+# beside it. The parasitics are those of the last check, so nets that the
+# test steps changed are timed without their own.
 proc block_hold_pins { margin reserve } {
   set pins [lmap path [sta::find_timing_paths -path_delay min -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $margin -scenes fast] { $path pin }]
