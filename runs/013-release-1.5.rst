@@ -123,19 +123,141 @@ T10        +0.009/-0.339  -0.875/-0.339
 ========== ============== ==============
 
 The detoured stages are mended and func setup is met, but hold is worse, and
-setup in the test modes misses. T10 was stopped in its second repair, before
-its paths were read, so the cause of the test-mode miss is not known.
+setup in the test modes misses. T10 was stopped in its second repair. Its
+reports, read afterwards, show the cause of both. The test-mode miss ran from
+RST_N through ``eco_hold_013336`` (sg13g2_dlygate4sd3_1, 3.136 ns) to channel
+2's ``rst_n`` pin. The ECO placed each hold delay cell at its endpoint
+instance's origin, which for a channel is its far corner: the cell stood at
+(562, 1,591) um and the pin at (1,175, 1,236) um. The same placement gave
+S24's round 2 its detoured replay nets. The hold misses (-0.339 ns) were at
+channel 2's ``prof_hi`` pins, whose nets the repair's strong buffers had
+sped up. Commit 029731a places a delay cell beside its endpoint pin.
 
-4. Open
+4. The release run at 029731a (S25, S26)
+========================================
+
+``make signoff`` ran at 029731a with six flow threads, in a build that began
+as a copy of S23 and S24's. Only the ECO stage's script had changed, so every
+stage before it was kept, and the ECO and every later stage ran again. The
+channel's ECO stage ran again with no round, and all 20 of its stage outputs
+equal S21's (scripts/stage_checksums.py). The chip's ECO rounds gave:
+
+========== ============== ============== ====================================
+check      func setup     shift, capture repair that followed
+           / hold (ns)    setup / hold
+========== ============== ============== ====================================
+routed     -6.175/+0.032  -0.155/-0.014  126 strong buffers, 3 clock pin
+                                         buffers, 55 cells resized (as S24)
+round 1    +0.252/-0.119  +0.672/-0.119  6 strong buffers, 70 delay cells
+round 2    +0.044/+0.022  +0.734/-0.001  38 strong buffers, 7 delay cells
+round 3    +0.181/-0.025  +0.773/-0.025  test steps: 25 delay cells, 1 hold
+                                         buffer (shift)
+========== ============== ============== ====================================
+
+Round 1 is S24's. The 102 delay cells of the final database stand a mean of
+26.5 um and at most 48.2 um from their pins, 99 of them at channel pins.
+Round 2's 126 pins over their slew limit were the new delay cells' outputs,
+which round 3 buffered. The final extraction read +0.122 ns of setup and
++0.016 ns of hold.
+
+S25, the channel's sign-off, is **SIGNOFF PASS** with 28 checks passed, and
+its figures equal S21's. S26, the chip's, is SIGNOFF FAIL with 26 passed:
+
+============ ================================================================
+check        miss
+============ ================================================================
+antenna      two nets of the test step's delay cells, net8359 on Metal5
+             (ratio 223.47) and net12424 on Metal3 (205.55), against 200
+electrical   place8335/X, a reset buffer, drives 9 loads against the fanout
+             limit of 8 in every mode and corner; besides the standing TDO
+             pad load
+crossings    reset/RST_N#2: the general RST_N reset entry took the crossing
+             into ``req_level``, which the entry for RST_N and TRST_N
+             together, listed after it, was written for
+rebuilt      views/chip/obb_chip_func.sdc names the host read data registers
+             by the numbers of the 1.4 netlist
+routing      the standing tool row (open)
+============ ================================================================
+
+Timing, clocks, power, IR drop, DRC and LVS passed: func setup +0.122 ns,
+test-mode setup +0.774 ns, hold +0.016 ns, clock slew 105.6 ps, power
+22.59 mW, IR drop 0.18%. Of the project checks, 37 of 42 passed. Besides the
+chip's sign-off, three failed:
+
+* flat_timing: -0.010 ns of removal behind channel 1's ``rst_n`` and
+  -0.006 ns of hold behind its ``cfg_wdata[27]``, ``[26]`` and ``[24]``,
+  timed through the channel's netlist, at the fast corner in every mode. The
+  channel's view gives those pins +0.07 and +0.037 ns. Channel 1's clock
+  comes 0.17 ns later through the clock pin buffer of round 1.
+* scan_capture: ``core_reset_seen_reg`` differed from the RTL in every seed.
+  The register is loaded with 1 at reset, and the kit's resettable flops
+  clear to 0, so synthesis keeps its complement. The check paired the flop
+  with the RTL bit itself. The replay gate also never opened, because no seed
+  loaded ``rep_req`` with 1. The two failing cases of the check,
+  scan_capture_bad and scan_capture_gates_bad, failed with it, since each
+  allows no other miss.
+
+5. Fixes after S26
+==================
+
+Commit 4357e87 and the three before it mend each miss of S26.
+
+* The antenna nets, the fanout and the channel pins: a last ECO stage,
+  flow/scripts/eco_fix.tcl, runs between the ECO rounds and the final
+  database. It puts a diode beside each gate pin of a net that breaks an
+  antenna rule, a buffer beside the furthest loads of a cell output over its
+  fanout limit (diodes aside, as sign-off counts), and an
+  sg13g2_dlygate4sd1_1 beside each channel input pin under 0.10 ns of hold
+  or removal at the fast corner whose setup slack exceeds 1.0 ns. Only these
+  nets are routed again.
+* The crossings entry for ``req_level`` now stands ahead of the general RST_N
+  entry. ``signoff run --only crossings`` on S26 then passed 20 of 20.
+* views/chip/obb_chip_func.sdc is copied from S26's release.
+* scan_capture pairs a flop that holds its register inverted with the
+  complement of the RTL bit, and loads ``rep_req`` by a directed seed. On
+  S26's netlists the check then passed: 7,636 of 7,636 flops, 41 of 41 gates
+  open.
+
+Trial T11 put the diodes alone on a copy of S26's ECO database, and T12 the
+diodes and the fanout buffer: each left 0 antenna nets and 0 outputs over
+fanout, and T12 routed with 0 violations. The channel pin delay cells came
+after T12 and were first run in S28.
+
+6. The release run at 4357e87 (S27, S28)
+========================================
+
+RESULTS_S28
+
+7. Host reset cases on more inputs
+==================================
+
+Two more cases hold the crossing to interface section 7 (test document,
+section 10.1). Case e drops RST_N and TRST_N together after a launch, as a
+board reset does, with either released first and TCK at 1 MHz, 10 MHz or
+stopped low. The documents allow the access to be lost with no flag, so the
+case requires the word to keep its old or take its new value, RDATA to hold
+the read's own word or 0, and the next access to run clean. Case f stops TCK
+high instead of low through a 400 ns RST_N.
+
+======================== ========== ========== ==================================
+RTL                      case e     case f     note
+======================== ========== ========== ==================================
+029731a (rtl as fc1c95f) pass       pass       seeds 1 to 3
+fc1c95f, rdata_keep      48 wrong   pass       RDATA keeps the last read's word
+fc1c95f, no_mark         pass       15 lost
+9c5f0be (release 1.4)    pass       15 lost
+======================== ========== ========== ==================================
+
+tests/host_reset/netlist_test.sh runs all six cases on the routed netlists
+of a hand-off release. On release 1.4's (S22), seed 1, cases a to d and f
+lose 27, 13, 15, 129 and 15 attempts, as on its RTL, and case e passes. On
+S26's, seeds 1 and 2, all 12 runs pass.
+
+A probe of case e's reads with TRST_N alone found that a read the clk half
+has started before it sees TRST_N returns RDATA 0 with no flag (41 of 48 at
+seed 1). Interface section 7 now says that such a read returns no word.
+
+8. Open
 =======
 
-* Release 1.5 is not signed off. Its next release run starts from c7ff9ef or
-  later. Nothing before the ECO stage changes, so S24's routed database can
-  be reproduced and the ECO stage runs with the fixed search.
-* The crossbar centre column is crowded in both 1.4 and 1.5. A placement
-  that puts the crossbar's request registers across it lengthens their nets
-  at detailed routing, which the ECO must then buffer.
-* The host reset test has not run on a routed netlist. It does not drive
-  RST_N and TRST_N low together or stop TCK high, and on the fixed RTL no
-  attempt of case d is carried out, so the check that a carried-out read
-  returns its own word has fired only on the old RTL.
+OPEN_ITEMS

@@ -99,11 +99,12 @@ proc pin_xy { iterm } {
 # Channel input pins under the hold margin
 # Timed through the channel's own netlist, hold at these pins reads worse
 # than through its Liberty view: in the 1.5 release run, flat timing gave
-# -0.010 ns of removal behind channel 1's reset pin, where the view gave
-# +0.07, and -0.006 ns behind cfg_wdata[27], where it gave +0.037. Each
-# pin under the margin with setup slack to spare gets a short delay cell
-# beside it. The parasitics are those of the last check, so nets that the
-# test steps changed are timed without their own.
+# -0.010 ns behind channel 1's cfg_wdata[27] and -0.006 ns behind its
+# cfg_wdata[16], where the view gave +0.037 and +0.038. Each pin under the
+# margin with setup slack to spare gets a short delay cell beside it.
+# Removal at the reset pins is judged too. The parasitics are those of the
+# last check, so nets that the test steps changed are timed without their
+# own.
 proc block_hold_pins { margin reserve } {
   set pins [lmap path [sta::find_timing_paths -path_delay min -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $margin -scenes fast] { $path pin }]
