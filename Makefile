@@ -149,7 +149,7 @@ SETTINGS_droute    := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGI
                       SETUP_MARGIN HOLD_MARGIN
 SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL ECO_ROUNDS \
                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW
-SETTINGS_fix       := ROUTING_LAYERS FILL_CELLS GROUTE_ARGS ECO_FANOUT_BUFFER ECO_BLOCK_HOLD_MARGIN ECO_BLOCK_HOLD_CELL \
+SETTINGS_fix       := ROUTING_LAYERS FILL_CELLS GROUTE_ARGS ANTENNA_ITERATIONS ANTENNA_MARGIN ECO_FANOUT_BUFFER ECO_BLOCK_HOLD_MARGIN ECO_BLOCK_HOLD_CELL \
                       ECO_HOLD_BLOCKS ECO_MEND_SETUP WIRE_MODEL
 SETTINGS_stream    := CELL_GDS FILL_LAYERS FILL_EDGE FILL_ORIGIN_STEPS $(STREAM_SETTINGS)
 
@@ -243,11 +243,13 @@ $(B)/6_eco.rounds: $(B)/5_route.odb $(B)/eco.stamp
 	for mode in shift capture; do \
 	  SIGNOFF_MODE=$$mode ECO_STEP=test $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log || exit 1; \
 	done
+	cp $(B)/6_eco.odb $(B)/6_rounds.odb
 	mv $(B)/6_eco.rounds.tmp $(B)/6_eco.rounds
 
 # Diodes and fanout splits for what the last route left, then the final
 # database
 $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
+	cp $(B)/6_rounds.odb $(B)/6_eco.odb
 	$(TIMED) $(OPENROAD) flow/scripts/eco_fix.tcl 2>&1 | tee $(B)/logs/6_fix.log
 	ECO_STEP=final $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log
 

@@ -217,15 +217,20 @@ must fall while CLK is low and stay low for at least 20 ns before the
 capture edge, so that each gate's latch takes its functional enable. The
 capture check simulates the gates from their cell function and compares
 every scan flop, gated ones included, with the RTL clocked once from the
-same state.
+same state. A register bit that is loaded with 1 at reset is held inverted,
+since every resettable flop of the kit clears to 0 (core_reset_seen of the
+host crossing in 1.5), and the check compares that flop with the complement
+of the RTL bit.
 
 The gate model also counts each gate's capture edges and those taken with
 its latch open, and the check fails if a gate of either netlist never opens
 or opens otherwise than its RTL instance. Enables that are the AND of several
 register bits (six of them, up to 15 bits for the sequencer's pass record)
 seldom come true in a random state, so the check adds seeds solved from the
-bench's linear pattern source that load them, and on the final netlists of
-S18 it gave the following result.
+bench's linear pattern source that load them. The replay gate, whose enable
+is the single bit rep_req, has a directed state as well, because none of
+the random seeds loaded it with 1 on the 1.5 netlists. On the final netlists
+of S18 the check gave the following result.
 
 ==================================== ====================================
 item                                 S18, 4 random and 2 directed seeds

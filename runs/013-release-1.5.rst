@@ -184,11 +184,12 @@ test-mode setup +0.774 ns, hold +0.016 ns, clock slew 105.6 ps, power
 22.59 mW, IR drop 0.18%. Of the project checks, 37 of 42 passed. Besides the
 chip's sign-off, three failed:
 
-* flat_timing: -0.010 ns of removal behind channel 1's ``rst_n`` and
-  -0.006 ns of hold behind its ``cfg_wdata[27]``, ``[26]`` and ``[24]``,
-  timed through the channel's netlist, at the fast corner in every mode. The
-  channel's view gives those pins +0.07 and +0.037 ns. Channel 1's clock
-  comes 0.17 ns later through the clock pin buffer of round 1.
+* flat_timing: hold through channel 1's netlist missed at the fast corner
+  in every mode, by 0.010 ns at ``carr_phase[27]`` and ``code_phase[27]``
+  behind its pin ``cfg_wdata[27]``, and by 0.006 and 0.004 ns at three more
+  registers behind ``cfg_wdata[27]`` and ``[16]``. The channel's view gives
+  those pins +0.037 and +0.038 ns. Channel 1's clock comes 0.17 ns later
+  through the clock pin buffer of round 1.
 * scan_capture: ``core_reset_seen_reg`` differed from the RTL in every seed.
   The register is loaded with 1 at reset, and the kit's resettable flops
   clear to 0, so synthesis keeps its complement. The check paired the flop

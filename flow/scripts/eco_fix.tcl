@@ -142,6 +142,28 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 
+# Delay cells at the channel pins
+set index 0
+foreach entry $hold_pins {
+  lassign $entry pin hold
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched [[$iterm getNet] getName]
+  while { [$block findInst eco_pin_hold_$index] ne "NULL" } {
+    incr index
+  }
+  lassign [pin_xy $iterm] x y
+  insert_buffer -buffer_cell $::env(ECO_BLOCK_HOLD_CELL) -load_pins [list $pin] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_pin_hold_$index -net_name eco_pin_hold_net_$index
+  puts "Delay cell eco_pin_hold_$index at [get_full_name $pin]: hold [format %.3f $hold] ns before"
+  incr index
+}
+
+# The delay cells can load a driver that fed only channel pins before, which
+# carry no fanout, so the fanout is read again after them
+set fanout [fanout_pins]
+puts "Pins over fanout after the delay cells: [llength $fanout]"
+
 # Fanout splits
 # The cell load furthest from the driver and its nearest neighbours move to
 # one new buffer among them, just enough to bring the driver to its limit.
@@ -193,23 +215,6 @@ foreach entry $fanout {
   incr index
 }
 
-# Delay cells at the channel pins
-set index 0
-foreach entry $hold_pins {
-  lassign $entry pin hold
-  set iterm [sta::sta_to_db_pin $pin]
-  lappend touched [[$iterm getNet] getName]
-  while { [$block findInst eco_pin_hold_$index] ne "NULL" } {
-    incr index
-  }
-  lassign [pin_xy $iterm] x y
-  insert_buffer -buffer_cell $::env(ECO_BLOCK_HOLD_CELL) -load_pins [list $pin] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name eco_pin_hold_$index -net_name eco_pin_hold_net_$index
-  puts "Delay cell eco_pin_hold_$index at [get_full_name $pin]: hold [format %.3f $hold] ns before"
-  incr index
-}
-
 # Diode beside each gate pin
 set master [[ord::get_db] findMaster $diode]
 set index 0
@@ -257,6 +262,20 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Antennas on the new routes, repaired as in the ECO rounds
+set antenna [antenna_nets $reports/6_fix_antenna_routed.rpt]
+for { set pass 1 } { [llength $antenna] > 0 && $pass <= 3 } { incr pass } {
+  puts "Antenna nets after route $pass: [llength $antenna]"
+  remove_fillers
+  repair_antennas $diode -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) \
+    -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antenna [antenna_nets $reports/6_fix_antenna_routed.rpt]
+}
 
 set antenna [antenna_nets $reports/6_fix_antenna_after.rpt]
 set fanout [fanout_pins]
