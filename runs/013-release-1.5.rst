@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 013-release-1.5.rst : runs S23, S24 and T10, host crossing resets
+.. 013-release-1.5.rst : runs S23 to S28 and T10 to T14, host crossing resets
 .. ===========================================================================
 
 ==========================================================
@@ -23,6 +23,15 @@ S24    chip      fc1c95f     release run, from an empty build; stopped after its
                              ECO rounds, not signed off
 T10    chip      c7ff9ef     the ECO stage's repair and checks, from a copy of S24's
                              database after its second round
+S25    channel   029731a     release run from S23's build; SIGNOFF PASS
+S26    chip      029731a     release run from S24's routed database; SIGNOFF FAIL
+T11    chip      38944c2     diodes alone, on a copy of S26's ECO database
+T12    chip      38944c2     diodes and fanout buffer, on the same copy
+S27    channel   13943a0     S25 again; SIGNOFF PASS
+S28    chip      13943a0     S26's ECO database through the last ECO stage;
+                             SIGNOFF FAIL on hold
+T14    chip      13943a0     one more extracted check and hold repair on S28's
+                             database
 =====  ========  ==========  ==========================================================
 
 1. The change and its tests
@@ -201,7 +210,7 @@ chip's sign-off, three failed:
 5. Fixes after S26
 ==================
 
-Commit 4357e87 and the three before it mend each miss of S26.
+Commits 73a2190 to 13943a0 mend each miss of S26.
 
 * The antenna nets, the fanout and the channel pins: a last ECO stage,
   flow/scripts/eco_fix.tcl, runs between the ECO rounds and the final
@@ -210,7 +219,9 @@ Commit 4357e87 and the three before it mend each miss of S26.
   fanout limit (diodes aside, as sign-off counts), and an
   sg13g2_dlygate4sd1_1 beside each channel input pin under 0.10 ns of hold
   or removal at the fast corner whose setup slack exceeds 1.0 ns. Only these
-  nets are routed again.
+  nets are routed again, and antennas on the new routes are repaired as in
+  the ECO rounds, up to three times. The stage starts from a copy of the
+  rounds' database (6_rounds.odb), so that it can run again.
 * The crossings entry for ``req_level`` now stands ahead of the general RST_N
   entry. ``signoff run --only crossings`` on S26 then passed 20 of 20.
 * views/chip/obb_chip_func.sdc is copied from S26's release.
@@ -222,12 +233,70 @@ Commit 4357e87 and the three before it mend each miss of S26.
 Trial T11 put the diodes alone on a copy of S26's ECO database, and T12 the
 diodes and the fanout buffer: each left 0 antenna nets and 0 outputs over
 fanout, and T12 routed with 0 violations. The channel pin delay cells came
-after T12 and were first run in S28.
+after T12. A first run of the stage with them, at 88dc0e0 in S28's build,
+read the fanout before placing the delay cells, and
+left 19 antenna nets on their new routes and one reset buffer (place7968)
+at 9 loads, because a delay cell at channel 1's rst_n adds a load that the
+channel pin did not count. It was stopped after its final step, and
+13943a0 mends both. That run had written over the rounds' database, so S28
+started the stage from a copy of it taken before that run for a timing
+query, whose MD5 equals the ECO stage output of S26.
 
-6. The release run at 4357e87 (S27, S28)
+6. The release run at 13943a0 (S27, S28)
 ========================================
 
-RESULTS_S28
+``make signoff`` ran again in S26's build at 13943a0. The channel's last
+stage found nothing to mend, its outputs stayed equal to S21's, and S27 is
+**SIGNOFF PASS** with 28 checks passed. The chip's last stage gave:
+
+=============================== ==========================================
+item                            S28
+=============================== ==========================================
+delay cells at channel pins     54 (hold or removal under 0.10 ns at fast)
+fanout buffers                  2 (place8335/X and place7968/X, 9 loads)
+diodes                          4 beside the two antenna nets, then 58 and
+                                5 by the repair on the new routes
+antenna nets after              20, 5, then 0
+outputs over fanout after       0
+extracted setup / hold          +0.162 / -0.071 ns
+=============================== ==========================================
+
+S28 is SIGNOFF FAIL with 28 checks passed. Antenna, crossings and rebuilt
+now pass, and the fanout miss is gone. Slack fails on one hold path at the
+fast corner in every mode:
+
+    fail hold/func/fast_1p32V_m40C: -0.071038 ns (at least 0),
+    u_core.u_hostif.u_clk_half.wdata_q[17]_reg/Q to
+    u_core.g_channel[3].u_channel/cfg_wdata[17]; 1 of 4393 endpoints miss
+
+The net ``wdata_q[17]`` fed channels 0, 1 and 3 from one strong buffer of the
+ECO rounds. The last stage put delay cells at channels 0 and 1, which met
+their margin, and routed the net again without their pins. Channel 3's pin,
+which had more than 0.10 ns before, lost at least 0.17 ns, and the stage does
+not time its own result. Electrical is open on the standing TDO row, and its
+capacitance items also hold place8363/X at 308.1 fF against 300 fF at the
+slow corner, a miss that the TDO row does not explain. The routing layer row is open as before
+(tool). Setup is +0.162 ns in func and clock slew, power (22.60 mW), IR
+drop, DRC and LVS pass.
+
+Of the project checks, make signoff had passed 20 of its first 22 steps when
+this record was written. flat_timing fails at the fast corner with -0.099 ns
+on the same channel 3 path. scan_capture passes: 7,636 of 7,636 flops, 41 of
+41 gates open. host_reset passes. The steps after host_reset had not
+finished and were not read.
+
+T14 copied S28's database after the last stage and ran the ECO stage's
+extracted check and its hold repair in func (one delay cell, then
+repair_timing) and a check again. Hold went from -0.071 to +0.031 ns with
+setup at +0.162 ns, and place8363/X stayed over its load limit. So one
+extracted check and repair round after the last stage, with the electrical
+repair of the rounds, is what the chip still needs. T14's checks of shift
+and capture ran in func by mistake, so the test modes after its repair are
+not known.
+
+chip_final_s28.png in this folder is S28's routed chip, drawn by the GDS
+stage. It shows the same floorplan as S22, with the crossbar's centre column
+between the channel stacks densely routed.
 
 7. Host reset cases on more inputs
 ==================================
@@ -261,4 +330,17 @@ seed 1). Interface section 7 now says that such a read returns no word.
 8. Open
 =======
 
-OPEN_ITEMS
+* Release 1.5 is not signed off. The next step runs the ECO stage's
+  extracted check and a repair round (electrical and hold) after the last
+  stage, in every mode, then the final database and sign-off. Everything
+  before the last stage is S26's and can be kept.
+* The last stage times its channel pins on the parasitics of the last check
+  and does not check its own result.
+* The crossbar centre column is crowded in both 1.4 and 1.5.
+* On the fixed RTL no attempt of host reset case d is carried out, and no
+  read of case e is, so the check that a carried-out read returns its own
+  word has fired only on the old RTL. A read cut by TRST_N alone returns
+  RDATA 0 with no flag, as interface section 7 now says, and no case holds
+  it.
+* The surviving mutant ``u_seq.rep_addr`` without its reset stands.
+

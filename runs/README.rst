@@ -438,6 +438,33 @@ folder.
      - not kept
      - not run
      - not kept
+   * - S25
+     - channel
+     - 1.5, sign-off
+     - +0.101
+     - 0.000
+     - +0.058 fast
+     - 0 global
+     - 0 (deck)
+     - 168,153
+   * - S26
+     - chip
+     - 1.5, sign-off
+     - +0.122
+     - 0.000
+     - +0.016 fast
+     - 0 global
+     - 0 (deck)
+     - 434,179
+   * - S28
+     - chip
+     - 1.5, sign-off
+     - +0.162
+     - 0.000
+     - -0.071 fast
+     - 0 global
+     - 0 (deck)
+     - 435,356
 
 Records:
 
@@ -464,9 +491,9 @@ Records:
 * 012-release-1.4.rst: T4 to T9 and S17 to S22, the power recovery respin
   with clock gating, errata E3 and E6 in the RTL, the closure of S18's
   misses, the two builds' checksums and the release run of 1.4.
-* 013-release-1.5.rst: S23, S24 and T10, errata E1 and E7 in the RTL of the
-  host crossing, the release run that stopped after its ECO rounds, and the
-  ECO trial with the fixed slow stage search.
+* 013-release-1.5.rst: S23 to S28 and T10 to T14, errata E1 and E7 in the
+  RTL of the host crossing, the release runs, the ECO's delay cell placement,
+  its last stage and the host reset cases on more inputs.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -489,7 +516,10 @@ in routing, and T8 is S18's ECO stage again at b189c27. S19 and S20 ran at
 S21 and S22 ran at 9c5f0be from an empty build, and S23 and S24 beside them at
 fc1c95f; S23 (the channel, the same as S21) has no row, and S24 stopped after
 its ECO rounds, at its last check. T10 is S24's ECO repair again at c7ff9ef,
-from its database after round 2. From R2
+from its database after round 2. S25 and S26 ran at 029731a in a copy of
+S23 and S24's build, from the ECO stage on, and S27 and S28 at 13943a0 in
+the same build, from the last ECO stage on; S27 equals S25 and has no row.
+T11, T12 and T14 ran on copies of S26's and S28's ECO databases. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -498,6 +528,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S22) and channel_final.png (S21)
+report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

@@ -19,9 +19,20 @@ layout of the chip. The channel is unchanged.
   core_in_reset, and only RST_N and TRST_N together clear it at once.
 - The RST_N minimum of 400 ns now holds at every TCK rate and with TCK
   stopped (specification, section 3.4).
-- tests/host_reset covers both, with two faults in signoff/chip.toml.
-- The ECO's slow stage search no longer stops at a hold delay cell
-  (c7ff9ef). The release run S24 is not signed off (run 013).
+- tests/host_reset covers both, with two faults in signoff/chip.toml, and
+  two more cases: RST_N and TRST_N together, held to their documented
+  outcome, and TCK stopped high. tests/host_reset/netlist_test.sh runs them
+  on the routed netlists of the hand-off release.
+- Interface section 7 states that a read finished in the clk half after
+  TRST_N returns no word.
+- ECO: the slow stage search no longer stops at a hold delay cell
+  (c7ff9ef), a hold delay cell goes beside its endpoint pin rather than at
+  the endpoint instance's origin (029731a), and a last stage,
+  flow/scripts/eco_fix.tcl, mends antenna nets, fanout and channel pin hold
+  that the rounds leave.
+- The scan capture check pairs a flop that holds its register inverted with
+  the complement of the RTL bit.
+- The layout is not yet signed off (run 013, S26 and S28).
 
 ## 1.4
 

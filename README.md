@@ -34,11 +34,12 @@ as 1.2 and 1.3 are.
 Release 1.5 mends errata E1 and E7, two ways in which a reset lost a host
 access without a flag, in the RTL of the host crossing's tck half (commit
 fc1c95f, record runs/013-release-1.5.rst). The RTL, tests and documents of
-this tree are 1.5's. Its layout is not signed off: the release run S24 at
-fc1c95f ended its ECO rounds at -0.352 ns of func setup and -0.247 ns of
-hold, after delay cells of the second round were routed with detours, and
-was stopped there. Commit c7ff9ef mends the ECO's slow stage search that
-missed them. The figures below are release 1.4's.
+this tree are 1.5's. Its channel is 1.4's and passes sign-off again (S25,
+S27). Its chip layout is not signed off: the last release run, S28 at
+13943a0, fails on one hold path, -0.071 ns at channel 3's cfg_wdata[17],
+which the last ECO stage's own reroute caused. Trial T14 met hold on S28's
+database with one more extracted repair round (+0.031 ns). The figures
+below are release 1.4's.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -48,7 +49,8 @@ missed them. The figures below are release 1.4's.
 | 1.3 | chip with the fixed channel | SIGNOFF OPEN (S16), not signed off | as 1.2, and frozen and goals (tool) |
 | 1.4 | channel | **SIGNOFF PASS** (S21, 28 passed; S19 before it) | none |
 | 1.4 | chip | SIGNOFF OPEN (S22, 28 passed), not signed off | TDO pad load; routing layer (tool) |
-| 1.5 | chip | no sign-off run (S24 stopped after its ECO rounds) | setup and hold after the ECO rounds |
+| 1.5 | channel | **SIGNOFF PASS** (S25, S27, equal to S21) | none |
+| 1.5 | chip | SIGNOFF FAIL (S28, 28 passed), not signed off | hold at fast (-0.071 ns); place8363/X load; TDO pad load; routing layer (tool) |
 
 The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
 slew alone (run 012, sections 5 and 5.1).
@@ -84,7 +86,7 @@ runs/011-release-1.3.rst.
 | chip hold, every mode and corner | slack >= 0 | +0.027 ns (fast, shift), +0.030 ns in func | S22 |
 | clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
 | errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S21, tests/e3, tests/e6 |
-| errata E1 and E7 (release 1.5) | fixed in the RTL | tests/host_reset passes 12 of 12 runs at fc1c95f and 0 of 12 at 9c5f0be; each fault of signoff/chip.toml fails it | tests/host_reset, not yet in a sign-off run |
+| errata E1 and E7 (release 1.5) | fixed in the RTL | tests/host_reset passes 18 of 18 runs on the RTL and 12 of 12 on S26's routed netlists; release 1.4's RTL and netlists and each fault fail it | tests/host_reset, S26, S28 |
 | static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.17% | S21, S22 |
 | clock slew | at most 150 ps at typ | channel 79.3 ps; chip 114.3 ps | S21, S22 |
 | DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS passed) | S21, S22 |
@@ -121,7 +123,8 @@ The project needs these installed tools:
 
 Builds go to `build/`, one folder a level, with a database after each
 stage: synthesis, floorplan, scan, power grid, placement, clock tree,
-test-mode repair, detailed route, ECO and GDS. A stage reruns when the
+test-mode repair, detailed route, ECO rounds, the last ECO fixes
+(flow/scripts/eco_fix.tcl) and GDS. A stage reruns when the
 content of its inputs changes. Flow runs pin six threads.
 
 The project's own checks, each with a case under tests/cases that must fail:
@@ -130,7 +133,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 |---|---|
 | scripts/check_floorplan.tcl | outline fixed at the RTL freeze, square core, starting utilization, keep-out free of cells and wires, pads in package order, macros, chains |
 | scripts/scan_shift.sh | a 0011 and a random pattern through every chain at 25 MHz |
-| scripts/scan_capture.sh | a random scan load, one capture cycle and the unload on the final netlists, every scan flop compared with the RTL clocked once from the same state (failing cases: a changed gate, and a chain without its lockup latch) |
+| scripts/scan_capture.sh | a random scan load, one capture cycle and the unload on the final netlists, every scan flop compared with the RTL clocked once from the same state, a flop that holds its register inverted with its complement (failing cases: a changed gate, and a chain without its lockup latch) |
 | scripts/xcheck.sh | no control output unknown after minimum-length resets (Icarus, four-state) |
 | scripts/flat_timing.sh | chip timing through the channels' own netlists and parasitics, every mode and corner, with scripts/clock_report.tcl |
 | scripts/check_power.py | drop shares of chip and channel, and supply current against the technology LEF's DC limits |
@@ -174,25 +177,24 @@ map and the worst sign-off paths of each level.
 The two standing misses, TDO pad load and routing layers, stand in
 `signoff/pending` with their reasons. Open at release 1.4:
 
-- **Release 1.5 layout (S24, no sign-off):** the new chip netlist placed
-  five crossbar request and address nets across the crowded crossbar centre,
-  and detailed routing left them at 2.6 to 3.0 mm (-6.175 ns). The first ECO
-  round buffered them and met setup (+0.252 ns), but the second round's 70
-  hold delay cells at the channels' replay inputs were routed with detours
-  (-4.937 ns), and the ECO's slow stage search stopped at the delay cells
-  and listed none of them. After three rounds S24 stood at -0.352 ns of func
-  setup, -1.090 ns in the test modes and -0.247 ns of hold, and was stopped.
-  Commit c7ff9ef mends the search. Trial T10 ran its repair on a copy of
-  S24's database after round 2: func setup +0.009 ns, but hold -0.339 ns
-  and -0.875 ns of setup in the test modes, with the cause not yet read
-  (run 013, section 3). A release run at c7ff9ef or later is next.
-- **Project checks on S21 and S22:** `make signoff` at 9c5f0be passed 40 of
-  its 41 steps. The failed step, scan_capture_bad, required its changed flop
-  to miss in every seed, though that flop sits behind a clock gate that one
-  seed leaves closed. The case now requires a miss in every seed that opens
-  the gate, and passes on S22 (run 012, section 6). The host reset test
-  (tests/host_reset) came after that commit and has run on the RTL and the
-  synthesized netlist only.
+- **Release 1.5 layout (S28, SIGNOFF FAIL):** the ECO's hold delay cells
+  stood at the channel's origin, far from its pins, in S24. With them beside
+  the pins, S26 met timing but failed antenna (2 nets), fanout (1 output),
+  crossings (entry order) and rebuilt (stale view SDC), and flat timing
+  read -0.010 ns of hold through channel 1. S28 mends those with a last ECO
+  stage (flow/scripts/eco_fix.tcl), but that stage's reroute left one hold
+  path at -0.071 ns (flat timing -0.099 ns), and place8363/X at 308.1 fF
+  against 300 fF, which the TDO pending row hides in the same capacitance
+  items. The next run adds an extracted check and repair round after the
+  last stage; T14 showed hold met that way (run 013, sections 4 to 6).
+- **Project checks on S28:** flat_timing fails on the hold path above.
+  scan_capture, host_reset and the other steps up to host_reset pass; the
+  later steps of that run were not read. On S26, scan_capture failed until
+  the check learnt that core_reset_seen is held inverted.
+- **Host reset coverage:** a read cut by TRST_N alone returns RDATA 0 with
+  no flag, as interface section 7 states, and no case holds it. On the fixed
+  RTL no read of cases d and e is carried out, so the own-word check has
+  fired only on the old RTL.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
