@@ -279,11 +279,11 @@ slow corner, a miss that the TDO row does not explain. The routing layer row is 
 (tool). Setup is +0.162 ns in func and clock slew, power (22.60 mW), IR
 drop, DRC and LVS pass.
 
-Of the project checks, make signoff had passed 20 of its first 22 steps when
-this record was written. flat_timing fails at the fast corner with -0.099 ns
-on the same channel 3 path. scan_capture passes: 7,636 of 7,636 flops, 41 of
-41 gates open. host_reset passes. The steps after host_reset had not
-finished and were not read.
+``make signoff`` passed 41 of its 43 steps. Besides the chip's sign-off,
+flat_timing fails at the fast corner with -0.099 ns on the same channel 3
+path. scan_capture passes (7,636 of 7,636 flops, 41 of 41 gates open), and
+so do its failing cases, host_reset, and host_reset on S28's routed
+netlists (tests/host_reset/netlist_test.sh, seed 1, 6 of 6).
 
 T14 copied S28's database after the last stage and ran the ECO stage's
 extracted check and its hold repair in func (one delay cell, then
