@@ -200,7 +200,10 @@ if {$functional} {
 if {$functional} {
 
   # Synchronizer first stages and held-data sources
-  set request_sync [get_pins u_core.u_hostif.u_clk_half.u_req_sync.sync_meta*/D]
+  set request_sync [get_pins {
+    u_core.u_hostif.u_clk_half.u_req_sync.sync_meta*/D
+    u_core.u_hostif.u_clk_half.u_tck_reset_sync.sync_meta*/D
+  }]
   set request_data [get_cells {
     u_core.u_hostif*host_write_q*
     u_core.u_hostif*host_addr_q*
@@ -212,7 +215,8 @@ if {$functional} {
   set word_slots   [get_cells {u_core.u_capture.slot0* u_core.u_capture.slot1*}]
   set sclk_reset   [get_pins u_core.u_capture.u_rst_sclk.release_*/RESET_B]
 
-  # tck to clk: the request level enters the clk half through its synchronizer
+  # tck to clk: the request level and the tck half's core reset state enter
+  # the clk half through synchronizers
   set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to $request_sync
   set_false_path -hold -from [get_clocks tck] -to $request_sync
 

@@ -314,7 +314,13 @@ corrected in this design. Each has a workaround for the host or the board.
        as its completion, and the access was lost with no DROPPED bit set. A
        read returned the previous read's data. Fixed in release 1.5 in the
        RTL: RST_N clears a reset mark that the next TCK rise sets, and the
-       synchronizer samples the mark (specification, section 3.2).
+       synchronizer samples the mark (specification, section 3.2). With one
+       rising TCK edge inside the pulse, core_in_reset rose only after RST_N
+       had ended. An access launched in between was carried out and also
+       flagged in DROPPED, so a host that repeats a flagged access ran it
+       twice. In release 1.5 the clk half serves no request after RST_N until
+       it has seen core_in_reset rise and fall, and such an access is only
+       dropped and flagged.
      - Release 1.4 and earlier: apply RST_N only when no access is pending,
        or keep TCK running and hold RST_N for at least three TCK periods.
        Release 1.5 needs no workaround for E7.

@@ -204,8 +204,9 @@ holds. IRQ is high while
 (CAPTURE_DONE and IRQ_CAPTURE) or (PASS_DONE and IRQ_PASS). DROPPED is set when
 the clk half of the host crossing drops a request that arrives while it sees
 TRST_N (specification section 3.2). A request lost to RST_N is flagged in
-DROPPED of the HOST register instead, at any TCK rate, and on the second TCK
-rise after TCK restarts if it was stopped. PASS_COUNT counts completed passes, and its
+DROPPED of the HOST register instead, at any TCK rate, and on the third TCK
+rise after TCK restarts if it was stopped. A HOST capture on that rise still
+reads DROPPED = 0 with CORE_IN_RESET = 1. PASS_COUNT counts completed passes, and its
 bit 0 before a pass selects that pass's half of the epoch buffer.
 
 5. Correlator configuration and results
@@ -290,6 +291,8 @@ RST_N during a host access                  an access not finished in the clk ha
                                             core_in_reset rise while the request is high, at
                                             any TCK rate and with TCK stopped, so an access
                                             that finished just before may also be flagged
+HOST launch after RST_N, up to the third    dropped, DROPPED set; never carried out, even
+TCK rise after it ends                      where core_in_reset rises after the launch
 TRST_N during a host access                 the tck half clears and lowers the request on the
                                             next TCK rise; the clk half finishes an access
                                             already started and drops one not yet started,

@@ -285,22 +285,27 @@ follows.
   the next TCK rise, so a request raised just before TRST_N stays high for the
   rest of that TCK period, or until TCK runs again, and the clk half always
   samples it. The clk half synchronizes TRST_N (two stages). While that
-  synchronized reset is asserted, and in the first cycle after the clk domain
-  leaves reset, the clk half copies the synchronized request into its
-  acknowledge without acting on it. A request that it sees while TRST_N is
+  synchronized reset is asserted, and in its reset exit state (below), the
+  clk half copies the synchronized request into its acknowledge without
+  acting on it. A request that it sees while TRST_N is
   seen is dropped this way, and the clk half sets the sticky DROPPED bit of
   the sequencer status. An access that the clk half has already started is
   finished, and its acknowledge then follows the lowered request.
 * RST_N clears the reset mark, a tck flip-flop that every TCK rise sets. The
   tck half synchronizes the mark (two stages) into core_in_reset, so every
   RST_N pulse reaches core_in_reset on the second TCK rise after it begins,
-  whatever the TCK rate, and after TCK restarts if it was stopped. In the test
-  modes the synchronizer samples the RST_N pad instead. While core_in_reset is
+  whatever the TCK rate, and after TCK restarts if it was stopped. That can be
+  after RST_N has ended and the clk half has left reset, so the clk half
+  synchronizes core_in_reset (two stages) and stays in its reset exit state
+  until it has seen core_in_reset rise and fall again. While core_in_reset is
   asserted, Update-DR launches no access, a launch is dropped and flagged in
   the sticky DROPPED bit of the host data register, and the tck half holds the
   request at 0, the value that the acknowledge holds in reset. An access
   pending when RST_N makes core_in_reset rise is dropped and flagged the same
-  way. TRST_N makes no such entry and leaves DROPPED of HOST at 0.
+  way, and the clk half has not started it unless it started before RST_N
+  began. TRST_N makes no such entry and leaves DROPPED of HOST at 0. In the
+  test modes the synchronizer samples the RST_N pad instead, and the clk half
+  leaves its reset exit state after one cycle.
 * RST_N and TRST_N low together clear both levels at once and leave no flag.
 
 Each level and each reset state crosses through the stages given below, so a
@@ -316,6 +321,8 @@ ack_level       3 tck    two-stage synchronizer and one delay stage, with the
                          request register acting on the delayed value
 RST_N state     2 tck    reset mark, cleared at once, and two-stage
                          synchronizer (core_in_reset)
+core_in_reset   2 clk    two-stage synchronizer, read by the clk half's
+                         reset exit
 =============== ======== ====================================================
 
 The data of an access (write flag, address, write data) is held stable in
@@ -336,6 +343,8 @@ RST_N      clk and sclk: sequencer idle, channel and  TAP keeps running. The STA
            FE_EN, BUSY and IRQ low. SRAM contents    Update-DR of HOST is dropped and sets
            are kept.                                 DROPPED. A pending access is dropped
                                                      and sets DROPPED, at any TCK rate.
+                                                     An access dropped so is never carried
+                                                     out after RST_N ends.
 TRST_N     tck: TAP in Test-Logic-Reset, IR holds    clk domain keeps running. A pass or
            IDCODE, TDO disabled, host request state  capture in progress completes. An access
            cleared, the request on the next TCK      not yet started in the clk half is
@@ -353,17 +362,21 @@ reset   minimum  derivation
 RST_N   400 ns   six CLK periods (43 ns) for the clk half's four request
                  stages and its two-stage reset synchronizer, with margin.
                  The tck half's reset mark takes a pulse of any length
-                 without a TCK edge, so the minimum holds at every TCK rate
-                 and with TCK stopped, and the sclk domain is held in reset
-                 by its own clear
+                 without a TCK edge, and the clk half serves no request
+                 after reset until core_in_reset has risen and fallen, so
+                 no TCK period enters the minimum. It holds at every TCK
+                 rate up to 10 MHz and with TCK stopped. The sclk domain is
+                 held in reset by its own clear
 TRST_N  50 ns    three CLK periods (21.4 ns) for the clk-half synchronizer,
                  with margin
 ======= ======== =========================================================
 
 After TRST_N ends, core_in_reset falls on the second TCK rise, long before a
 scan can reach Update-DR. After RST_N ends, it falls on the third TCK rise,
-and an Update-DR of HOST up to that rise is dropped and flagged. Software polls
-STATUS until core_in_reset reads 0.
+and an Update-DR of HOST up to that rise is dropped and flagged, and is not
+carried out. When the pulse holds fewer than two TCK rises, core_in_reset rises
+only after RST_N ends, on the first or second rise. Software polls STATUS
+until core_in_reset reads 0.
 
 4. Units and data flow
 ======================

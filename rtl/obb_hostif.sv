@@ -65,6 +65,7 @@ module obb_hostif (
 );
 
   logic        req_level;
+  logic        core_running;
   logic        host_write_q;
   logic [15:0] host_addr_q;
   logic [63:0] host_wdata_q;
@@ -83,6 +84,7 @@ module obb_hostif (
     .pending            (pending),
     .dropped            (dropped),
     .core_in_reset      (core_in_reset),
+    .core_running       (core_running),
     .busy               (busy),
     .irq                (irq),
     .capture_active     (capture_active),
@@ -102,8 +104,10 @@ module obb_hostif (
   obb_hostif_clk u_clk_half (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .trst_pad_n      (trst_n),
+    .tck_core_running(core_running),
     .req_level       (req_level),
     .host_write_q    (host_write_q),
     .host_addr_q     (host_addr_q),

@@ -5,8 +5,10 @@
 module obb_hostif_clk (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        trst_pad_n,
+  input  logic        tck_core_running,
 
   input  logic        req_level,
   input  logic        host_write_q,
@@ -63,6 +65,9 @@ module obb_hostif_clk (
   logic          req_seen;
   logic          tap_running;
   logic          tap_in_reset;
+  logic          tck_running;
+  logic          tck_in_reset;
+  logic          tck_reset_seen;
   logic          start;
   logic          adopt;
   logic          done;
@@ -121,9 +126,37 @@ module obb_hostif_clk (
 
   assign tap_in_reset = !tap_running;
 
+  // Core reset state of the tck half
+  // The tck half sees RST_N through its reset mark, on the second TCK rise after RST_N
+  // begins, which can be after RST_N has ended and this half has left reset. The clk half
+  // therefore stays in RESET_EXIT until it has seen the tck half's core_in_reset rise and
+  // fall again. By then the tck half has dropped and flagged every request raised before
+  // its reset entry and lowered the request, and launches none until core_in_reset falls.
+  // These flops have no reset, so the clk half sees the true state in its first cycle.
+  // In the test modes the tck half samples the RST_N pad and can miss a pulse given with
+  // CLK stopped, so the clk half leaves RESET_EXIT after one cycle.
+  obb_sync u_tck_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tck_core_running),
+    .q     (tck_running)
+  );
+
+  assign tck_in_reset = !tck_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tck_reset_seen <= 1'b0;
+    end else if (tck_in_reset) begin
+      tck_reset_seen <= 1'b1;
+    end
+  end
+
   // Access sequence
-  // In IDLE the acknowledge follows the request unless an access starts. That returns it
-  // to 0 after each access, and while TRST_N is seen it takes up a new request unserved.
+  // In RESET_EXIT and IDLE the acknowledge follows the request unless an access starts.
+  // That returns it to 0 after each access, and while TRST_N is seen, or until the tck
+  // half has followed RST_N, it takes up a request unserved. The tck half flags such a
+  // request itself, at its reset entry.
   assign start = (state == IDLE) && !tap_in_reset && req_seen && !ack_level;
   assign adopt = (state == RESET_EXIT) || ((state == IDLE) && !start);
 
@@ -132,7 +165,7 @@ module obb_hostif_clk (
       state <= RESET_EXIT;
     end else begin
       case (state)
-        RESET_EXIT: state <= IDLE;
+        RESET_EXIT: state <= (test_mode || (tck_reset_seen && !tck_in_reset)) ? IDLE : RESET_EXIT;
         IDLE:       state <= start ? ISSUE : IDLE;
         ISSUE:      state <= WAIT;
         WAIT:       state <= done ? IDLE : WAIT;

@@ -16,6 +16,7 @@ module obb_hostif_tck (
   output logic        pending,
   output logic        dropped,
   output logic        core_in_reset,
+  output logic        core_running,
 
   input  logic        busy,
   input  logic        irq,
@@ -37,7 +38,6 @@ module obb_hostif_tck (
   logic reset_mark_n;
   logic reset_state_n;
   logic power_clear_n;
-  logic core_running;
   logic core_reset_seen;
   logic ack_synced;
   logic ack_delay;

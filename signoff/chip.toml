@@ -165,6 +165,12 @@ scheme = "qualified"
 from   = ["u_core.u_hostif.u_tck_half.host_write_q*", "u_core.u_hostif.u_tck_half.host_addr_q*", "u_core.u_hostif.u_tck_half.host_wdata_q*"]
 reason = "access data held in tck registers from the request until the acknowledge, sampled after the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_hostif.u_tck_half.u_reset_sync.sync_q*"]
+to     = ["u_core.u_hostif.u_clk_half.u_tck_reset_sync.sync_meta*"]
+reason = "core reset state of the tck half. The clk half leaves RESET_EXIT only after it has seen this state rise and fall, so a request that the tck half drops at its reset entry is never carried out"
+
 # Host access, clk to tck
 [[crossing]]
 scheme = "synchroniser"

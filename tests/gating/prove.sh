@@ -68,14 +68,17 @@ fi
 # the errata E3 and E6 fixes, which tests/e3 and tests/e6 cover. The tck half
 # of the host crossing has no clock gate either. Its changes, with their
 # test_mode wiring, are the errata E1 and E7 fixes, which tests/host_reset
-# covers.
+# covers. The clk half's reset exit waits for the tck half's core reset state
+# since 1.5, so the 1.3 copy of the clk half gets the same change from
+# hostif_clk_reset.patch, and obb_hostif.sv may carry that state's wiring.
 changed=$(git diff --name-only "$base" -- rtl | grep -v -E '^rtl/obb_(channel|hostif_tck)\.sv$' | sort)
 expected=$(printf 'rtl/%s.sv\n' obb_xbar_bank obb_xbar obb_cordic obb_profile obb_capture obb_seq \
     obb_hostif_clk obb_estimator obb_core obb_hostif | sort)
 [ "$changed" = "$expected" ] || fail "RTL changed since $base in: $(comm -3 <(echo "$changed") <(echo "$expected") | xargs)"
 for file in rtl/obb_core.sv rtl/obb_hostif.sv; do
     wiring=$(git diff -U0 "$base" -- "$file" | grep -E '^[-+]' | grep -vE '^(\+\+\+|---) ' \
-        | grep -v scan_en | grep -vE '^\+ +(input  logic        test_mode,|\.test_mode +\(test_mode\),)$')
+        | grep -v scan_en | grep -vE '^\+ +(input  logic        test_mode,|\.test_mode +\(test_mode\),)$' \
+        | grep -vE '^\+ +(logic        core_running;|\.core_running +\(core_running\),|\.tck_core_running\(core_running\),)$')
     [ -z "$wiring" ] || fail "$file changed beyond scan_en and test_mode wiring: $wiring"
 done
 
@@ -89,6 +92,9 @@ mkdir -p "$work/rtl_1.3"
 for file in $(echo "${sources[@]}" | tr ' ' '\n' | sort -u); do
     git show "$base:rtl/$file" >"$work/rtl_1.3/$file" || fail "rtl/$file not in $base"
 done
+command -v patch >/dev/null || fail "patch not found"
+patch --fuzz=0 --batch -s "$work/rtl_1.3/obb_hostif_clk.sv" "$here/hostif_clk_reset.patch" \
+    || fail "hostif_clk_reset.patch does not apply to the 1.3 copy of obb_hostif_clk.sv"
 
 libraries=()
 for macro in $macros; do
