@@ -128,7 +128,7 @@ STAMP_cts       := flow/scripts/common.tcl flow/scripts/cts.tcl flow/scripts/mac
 STAMP_hold      := flow/scripts/common.tcl flow/scripts/test_repair.tcl $(SDC_FILE)
 STAMP_droute    := flow/scripts/common.tcl flow/scripts/droute.tcl
 STAMP_eco       := flow/scripts/common.tcl flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
-STAMP_fix       := flow/scripts/common.tcl flow/scripts/eco_fix.tcl
+STAMP_fix       := flow/scripts/common.tcl flow/scripts/eco_fix.tcl flow/scripts/eco.tcl
 STREAM_SCRIPT   ?= flow/scripts/stream.py
 STAMP_stream    := $(STREAM_SCRIPT) flow/scripts/fill.py $(BLOCK_GDS)
 
@@ -247,10 +247,24 @@ $(B)/6_eco.rounds: $(B)/5_route.odb $(B)/eco.stamp
 	mv $(B)/6_eco.rounds.tmp $(B)/6_eco.rounds
 
 # Diodes and fanout splits for what the last route left, then the final
-# database
+# database. The fix routes nets again, so all three modes are checked once
+# more, with one more repair round and its test steps where a check misses.
 $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
 	cp $(B)/6_rounds.odb $(B)/6_eco.odb
 	$(TIMED) $(OPENROAD) flow/scripts/eco_fix.tcl 2>&1 | tee $(B)/logs/6_fix.log
+	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt $(B)/6_eco_clock_pins.txt
+	for mode in func shift capture; do \
+	  SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
+	done
+	if cat $(B)/6_eco.status $(B)/6_eco_shift.status $(B)/6_eco_capture.status | grep -q unmet; then \
+	  ECO_STEP=repair $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
+	  for mode in func shift capture; do \
+	    SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
+	  done; \
+	  for mode in shift capture; do \
+	    SIGNOFF_MODE=$$mode ECO_STEP=test $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
+	  done; \
+	fi
 	ECO_STEP=final $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log
 
 # A block's fill goes into its own GDS, which is the layout the chip reads

@@ -11,6 +11,10 @@ export RTL_FILES        ?= $(filter-out rtl/obb_channel.sv,$(shell python3 -c \
 export SDC_FILE         ?= constraints/chip.sdc
 export SIGNOFF_MODE     := func
 
+# Flow threads
+# The chip's detailed route took two hours on the six threads of the channel.
+export THREADS          := 12
+
 # Only SCAN_IN reaches a channel's scan_in, and its paths are false in func
 export UNTIMED_FUNC_ENDPOINTS := u_core.g_channel*/scan_in
 
