@@ -67,6 +67,7 @@ step gating          tests/gating/prove.sh
 step gating-bad      tests/gating/prove_bad.sh
 step load-share      env LOAD_SHARE_OUTPUT=build/ci/load_share.txt tests/load_share/run.sh
 step stage-checksums-bad tests/cases/stage_checksums_bad.sh
+step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 
 # Decap capacitance, generated again against the committed table
 step decap-cap     "$PYTHON_EXE" scripts/decap_cap.py --out build/ci/decap_cells.txt

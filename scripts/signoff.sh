@@ -46,6 +46,9 @@ step release make release
 step signoff-channel signoff run signoff/channel.toml --record --out build/signoff/channel-full -j "$jobs"
 step signoff-chip    signoff run signoff/chip.toml    --record --out build/signoff/chip-full    -j "$jobs"
 
+# The pending row for the TDO pad covers whole capacitance items
+step pending-capacitance python3 scripts/pending_capacitance.py build/signoff/chip-full/report.json
+
 # ============================================================================
 # Own checks on the final layouts
 # ============================================================================
@@ -97,6 +100,7 @@ step decap-cap-bad    tests/cases/decap_cap_bad.sh
 step decap-report-bad tests/cases/decap_report_bad.sh
 step power-breakdown-bad tests/cases/power_breakdown_bad.sh
 step stage-checksums-bad tests/cases/stage_checksums_bad.sh
+step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 step gating-bad   tests/gating/prove_bad.sh
 
 echo
