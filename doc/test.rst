@@ -284,11 +284,15 @@ test                        run
 of the interface specification (section 7) for an access cut by a reset. An
 access cut by RST_N or TRST_N alone is carried out or dropped with a flag, and
 never lost. An access cut by RST_N and TRST_N together may be lost, and no
-flag is left. The bench (``tests/host_reset/host_reset_tb.sv``) drives the
-chip's pins alone, with the board's TAP driver. Each attempt launches one
-access by a HOST scan, starts a reset a set time after the TCK rise that ends
-Update-DR, and then polls STATUS until PENDING and CORE_IN_RESET read 0,
-captures HOST and reads the result back. The attempts are listed below.
+flag is left. Cases a to f run in one bench
+(``tests/host_reset/host_reset_tb.sv``) and case g in another
+(``tests/host_reset/short_reset_tb.sv``), which share the board, TAP tasks
+and checks of ``tests/host_reset/host_bench.svh``. Both drive the chip's pins alone,
+with the board's TAP driver. Each attempt launches one access by a HOST scan
+and starts a reset a set time after the TCK rise that ends Update-DR, or in
+case g ends RST_N a set time before that rise. It then polls STATUS until
+PENDING and CORE_IN_RESET read 0, captures HOST and reads the result back.
+The attempts are listed below.
 
 ==== ============================== ===================================== ========
 case access                         reset and TCK                         attempts
@@ -318,6 +322,10 @@ f    write of word 0x547, or read   TCK stopped high after the launch,    20
      of it after a completed read   RST_N for 400 ns, 0 to 90 ns after
      of word 0x2C1                  it, TCK back 0.5 to 2.7 us after
                                     the launch
+g    write of snapshot word 0x692   RST_N for 400 to 440 ns, ending       44
+                                    within one TCK period before the
+                                    launch and holding no, one or two
+                                    TCK rises, TCK at 0.5 to 4 MHz
 ==== ============================== ===================================== ========
 
 In cases a to d and f an attempt passes when the access is carried out or
@@ -330,8 +338,8 @@ reads 4 afterwards. In cases a to c and f RST_N begins before the first TCK
 rise after the launch, so core_in_reset rises on the second rise, before the
 acknowledge can lower PENDING on the fourth (specification, section 3.2). The
 bench therefore also requires DROPPED of HOST in every attempt of these cases,
-carried out or not. The six cases run four at a time for seeds 1 to 3 in under
-a minute.
+carried out or not. The seven cases run four at a time for seeds 1 to 3 in
+under a minute.
 
 Case e takes each reset at its minimum length from the specification (section
 3.4), and TRST_N outlasts RST_N by its own minimum when RST_N is released
@@ -362,17 +370,51 @@ between. No read is carried out, because the tck half stores RDATA only on the
 fourth TCK rise after the acknowledge rises, later than every reset of the
 sweep. Case e therefore holds a read only to the outcome RDATA 0.
 
-Three faults take one part of the documented behaviour out of the tck half.
-``host_reset_no_mark`` feeds the core reset synchronizer from the RST_N pad,
-and ``host_reset_trst_clear`` lets TRST_N alone clear the request level. Both
-are faults of ``signoff/chip.toml``. ``tests/host_reset/rdata_keep.patch``
+Case g covers an access launched just after a short RST_N has ended, when the
+clk half is already out of reset and core_in_reset rises on the launching TCK
+rise or one rise later. The specification (section 3.4) has such a launch
+dropped and flagged. The host repeats every flagged access (integration
+notes, section 6), so a write that is carried out and also flagged runs twice.
+An attempt of case g therefore passes when exactly one of the following holds:
+
+* The word reads back with the new value, and DROPPED reads 0.
+* The word reads back with the old value, and DROPPED reads 1.
+
+DROPPED must read the same in HOST and in STATUS. TCK runs at 0.5, 0.65, 1,
+1.6, 2.35, 3.2 and 4 MHz. At each rate the end of the pulse is swept over the
+TCK period before the launch, split into the parts in which the pulse holds
+no TCK rise, one rise or two rises. Each part gets three attempts for no rise
+or one rise and two for two rises, wherever that part exists for a pulse of
+400, 420 or 440 ns. Every attempt falls at a random point of its own share
+of the part, with both pulse edges at least 2 ns from every TCK rise, and a
+random delay moves the TCK rises against CLK. Two fixed attempts come first:
+a 439 ns pulse ending 17 ns before the launch at 2.35 MHz (426 ns period),
+and a 431 ns pulse ending 757 ns before the launch at 0.65 MHz. The 44
+attempts hold no rise in 16, one rise in 22 and two rises in 6.
+
+On the current RTL every attempt of case g is flagged and not carried out,
+at seeds 1 to 3. On the RTL of commit 5ecdf83, before the clk half waited for
+core_in_reset, the 38 attempts whose pulse holds no rise or one rise are
+carried out and flagged at each of these seeds. The 6 with two rises are
+flagged only, because core_in_reset is already high at the launch. The
+fault ``host_reset_exit_wait`` of ``signoff/chip.toml`` lets the clk half
+leave its reset exit state after one cycle again, and case g then fails the
+same 38 attempts at seed 1 while cases a to f pass. Of the faults below,
+``host_reset_no_mark`` also fails case g, with the 16 attempts whose pulse
+holds no TCK rise lost at seed 1.
+
+Three more faults take one part of the documented behaviour out of the tck
+half. ``host_reset_no_mark`` feeds the core reset synchronizer from the
+RST_N pad, and ``host_reset_trst_clear`` lets TRST_N alone clear the request
+level. Both are faults of ``signoff/chip.toml``. ``tests/host_reset/rdata_keep.patch``
 takes the TRST_N clear off the read data register, so RDATA keeps the last
 read's word across both resets. It is applied to a copy of rtl/ by
 ``patch -p1`` like the other two, but it is not a fault of
 ``signoff/chip.toml``, so sign-off does not run it. The table gives, at seed 1,
 the attempts lost (neither carried out nor flagged) in cases a to d and f, and
 the attempts flagged or wrong in case e. It was run on the RTL of commit
-fc1c95f with each patch and on the RTL of the commit before it.
+fc1c95f with each patch and on the RTL of the commit before it. It does not
+cover case g.
 
 ====================== ======== ======== ======== ========= ======== ========
 RTL                    case a   case b   case c   case d    case e   case f

@@ -234,6 +234,12 @@ patch   = "tests/host_reset/trst_clear.patch"
 command = "tests/host_reset/host_reset_test.sh"
 says    = "BENCH FAIL  host_reset"
 
+[[fault]]
+name    = "host_reset_exit_wait"
+patch   = "tests/host_reset/exit_wait.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
 # ============================================================================
 # Committed views
 # ============================================================================

@@ -6,23 +6,11 @@
 
 module host_reset_tb;
 
+  `include "host_bench.svh"
+
   // ==========================================================================
-  // Register map
+  // Sequencer registers
   // ==========================================================================
-
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_HOST   = 4'b0010;
-  localparam logic [3:0] IR_STATUS = 4'b0011;
-
-  localparam int HOST_LENGTH = 82;
-
-  localparam int HOST_PENDING       = 64;
-  localparam int HOST_DROPPED       = 65;
-  localparam int HOST_CORE_IN_RESET = 66;
-
-  localparam int TAP_PENDING       = 0;
-  localparam int TAP_DROPPED       = 1;
-  localparam int TAP_CORE_IN_RESET = 2;
 
   localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
   localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
@@ -36,101 +24,21 @@ module host_reset_tb;
   localparam logic [63:0] PROBE_LATENCY = 64'd4;
 
   // ==========================================================================
-  // Timing
+  // Slow TCK and TRST_N
   // ==========================================================================
 
-  localparam realtime CLK_PERIOD = 7.142ns;
-  localparam realtime TCK_FAST   = 50.0ns;
   localparam realtime TCK_SLOW   = 500.0ns;
-  localparam realtime RST_N_MIN  = 400.0ns;
   localparam realtime TRST_N_MIN = 50.0ns;
-  localparam int      HOST_GAP   = 10;
 
   // ==========================================================================
-  // Pads and board
+  // TCK
   // ==========================================================================
-
-  logic       CLK;
-  logic       RST_N;
-  logic       TCK;
-  logic       TRST_N;
-  logic       TEST_MODE;
-  wire        SCLK;
-  wire        SI;
-  wire        SQ;
-  wire        TMS;
-  wire        TDI;
-  wire        TDO;
-  wire        FE_EN;
-  wire        IRQ;
-  wire        BUSY;
-  wire  [3:0] SCAN_OUT;
-
-  obb_chip dut (
-    .CLK       (CLK),
-    .RST_N     (RST_N),
-    .SCLK      (SCLK),
-    .SI        (SI),
-    .SQ        (SQ),
-    .TCK       (TCK),
-    .TMS       (TMS),
-    .TDI       (TDI),
-    .TRST_N    (TRST_N),
-    .TRIG      (1'b0),
-    .TEST_MODE (TEST_MODE),
-    .SCAN_EN   (1'b0),
-    .SCAN_IN   (4'b0000),
-    .FE_EN     (FE_EN),
-    .TDO       (TDO),
-    .IRQ       (IRQ),
-    .BUSY      (BUSY),
-    .SCAN_OUT  (SCAN_OUT)
-  );
-
-  obb_tb_frontend u_frontend (
-    .FE_EN (FE_EN),
-    .SCLK  (SCLK),
-    .SI    (SI),
-    .SQ    (SQ)
-  );
-
-  wire tdo_driven = (TDO !== 1'bz);
-
-  obb_tb_jtag u_jtag (
-    .TCK        (TCK),
-    .TDO        (TDO),
-    .tdo_driven (tdo_driven),
-    .TRST_N     (TRST_N),
-    .TMS        (TMS),
-    .TDI        (TDI)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  realtime last_clk_rise = 0.0ns;
-
-  initial begin
-    CLK = 1'b0;
-    #(1.3ns);
-    forever begin
-      #(CLK_PERIOD / 2);
-      CLK = ~CLK;
-    end
-  end
-
-  always @(posedge CLK) begin
-    last_clk_rise = $realtime;
-  end
 
   // TCK stops at the level tck_stop_level. A phase request of 0 or more
   // delays the next rise so that it comes that long after a CLK rise.
-  realtime tck_half       = TCK_FAST;
   bit      tck_running    = 1'b1;
   logic    tck_stop_level = 1'b0;
   realtime tck_phase      = -1.0ns;
-  int      tck_rises      = 0;
 
   initial begin
     realtime shift;
@@ -157,56 +65,13 @@ module host_reset_tb;
     end
   end
 
-  always @(posedge TCK) begin
-    tck_rises++;
-  end
-
   // ==========================================================================
-  // Random draws
+  // Tallies
   // ==========================================================================
 
-  // The front-end model draws from the simulator's generator on every SCLK
-  // edge, so the draws here come from a generator of their own, seeded once at
-  // time 0. A sweep then does not move when an outcome changes the run time.
-  logic [63:0] random_state;
-
-  initial begin
-    random_state = {$urandom, $urandom} | 64'h1;
-  end
-
-  function automatic logic [31:0] draw();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32];
-  endfunction
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  int    errors = 0;
-  string case_name;
-
-  task automatic fail(input string what);
-    errors++;
-    $display("ERROR %0t case %s: %s", $realtime, case_name, what);
-  endtask
-
-  task automatic check(input bit condition, input string what);
-    if (!condition) begin
-      fail(what);
-    end
-  endtask
-
-  // Outcome of each attempt
-  int attempts        = 0;
-  int carried_out     = 0;
-  int flagged         = 0;
-  int carried_flagged = 0;
-  int lost            = 0;
-  int lost_allowed    = 0;
-  int wrong           = 0;
+  // Outcomes that only case e counts
+  int lost_allowed = 0;
+  int wrong        = 0;
 
   task automatic tally(input bit done, input bit dropped, input string what);
     attempts++;
@@ -231,56 +96,8 @@ module host_reset_tb;
   endtask
 
   // ==========================================================================
-  // TAP access
+  // Host read
   // ==========================================================================
-
-  logic [3:0] ir_current = IR_IDCODE;
-
-  task automatic load_ir(input logic [3:0] code);
-    logic [3:0] captured;
-
-    u_jtag.scan_ir(code, captured);
-    check(captured == 4'b0001, $sformatf("Capture-IR read %b", captured));
-    ir_current = code;
-  endtask
-
-  task automatic tap_status(input logic [7:0] update, output logic [7:0] status);
-    logic [127:0] captured;
-
-    if (ir_current != IR_STATUS) begin
-      load_ir(IR_STATUS);
-    end
-    u_jtag.scan_dr(8, 128'(update), captured);
-    status = captured[7:0];
-  endtask
-
-  task automatic host_scan(input logic go, input logic write, input logic [15:0] address,
-                           input logic [63:0] data, output logic [81:0] captured);
-    logic [127:0] bits;
-
-    if (ir_current != IR_HOST) begin
-      load_ir(IR_HOST);
-    end
-    u_jtag.scan_dr(HOST_LENGTH, 128'({go, write, address, data}), bits);
-    captured = bits[81:0];
-    check(captured[81:67] == '0, $sformatf("HOST capture bits [81:67] read %h", captured[81:67]));
-  endtask
-
-  // A launch in the setup of an attempt must find the crossing idle
-  task automatic expect_idle(input logic [81:0] captured, input string what);
-    check(!captured[HOST_PENDING] && !captured[HOST_DROPPED] && !captured[HOST_CORE_IN_RESET],
-          $sformatf("%s found PENDING %b, DROPPED %b, CORE_IN_RESET %b", what,
-                    captured[HOST_PENDING], captured[HOST_DROPPED],
-                    captured[HOST_CORE_IN_RESET]));
-  endtask
-
-  task automatic host_write(input logic [15:0] address, input logic [63:0] data);
-    logic [81:0] captured;
-
-    host_scan(1'b1, 1'b1, address, data, captured);
-    expect_idle(captured, $sformatf("write of %h", address));
-    u_jtag.idle(HOST_GAP);
-  endtask
 
   task automatic host_read(input logic [15:0] address, output logic [63:0] data);
     logic [81:0] captured;
@@ -293,46 +110,9 @@ module host_reset_tb;
     data = captured[63:0];
   endtask
 
-  // Polls STATUS until the crossing is out of reset and idle
-  task automatic settle(output logic [7:0] status);
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      tap_status(8'h00, status);
-      if (!status[TAP_PENDING] && !status[TAP_CORE_IN_RESET]) begin
-        return;
-      end
-      u_jtag.idle(4);
-    end
-    fail($sformatf("STATUS still %b after 40 polls", status));
-  endtask
-
   // ==========================================================================
   // Resets
   // ==========================================================================
-
-  // Both resets fall with TEST_MODE high, so that the reset bypass clears the
-  // flops that start at random values before the first clock edge
-  task automatic power_on();
-    logic [7:0] status;
-
-    RST_N     = 1'b1;
-    TRST_N    = 1'b1;
-    TEST_MODE = 1'b1;
-    #(1ns);
-    RST_N      = 1'b0;
-    TRST_N     = 1'b0;
-    u_jtag.TMS = 1'b1;
-    #(1ns);
-    TEST_MODE = 1'b0;
-    #(RST_N_MIN + 99ns);
-    TRST_N = 1'b1;
-    #(100ns);
-    RST_N = 1'b1;
-    u_jtag.align();
-    u_jtag.watching = 1'b1;
-    u_jtag.move(1'b0);
-    ir_current = IR_IDCODE;
-    settle(status);
-  endtask
 
   // The controller sits in Test-Logic-Reset after TRST_N
   task automatic resume_after_trst();
@@ -977,7 +757,7 @@ module host_reset_tb;
   // ==========================================================================
 
   initial begin
-    logic [7:0] status;
+    string summary;
 
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -993,32 +773,14 @@ module host_reset_tb;
       "f": run_stopped_high();
       default: fail("unknown case; give +case=a to f");
     endcase
-    tap_status(8'h00, status);
-    check(!status[TAP_PENDING] && !status[TAP_DROPPED] && !status[TAP_CORE_IN_RESET],
-          $sformatf("STATUS reads %b at the end", status));
-    errors += u_jtag.errors;
     if (case_name == "e") begin
-      $display("case %s: %0d attempts, %0d carried out, %0d flagged, %0d lost as allowed, %0d wrong",
-               case_name, attempts, carried_out, flagged, lost_allowed, wrong);
+      summary = $sformatf("case %s: %0d attempts, %0d carried out, %0d flagged, %0d lost as allowed, %0d wrong",
+                          case_name, attempts, carried_out, flagged, lost_allowed, wrong);
     end else begin
-      $display("case %s: %0d attempts, %0d carried out, %0d flagged, %0d carried out and flagged, %0d lost",
-               case_name, attempts, carried_out, flagged, carried_flagged, lost);
+      summary = $sformatf("case %s: %0d attempts, %0d carried out, %0d flagged, %0d carried out and flagged, %0d lost",
+                          case_name, attempts, carried_out, flagged, carried_flagged, lost);
     end
-    check(attempts > 0, "no attempt made");
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors in case %s", errors, case_name);
-    end
-    $finish;
-  end
-
-  // Simulated time, far above what each case needs
-  initial begin
-    #(60ms);
-    fail($sformatf("watchdog: still running at %0t", $realtime));
-    $display("BENCH FAIL: watchdog in case %s", case_name);
-    $finish;
+    finish_case(summary);
   end
 
 endmodule

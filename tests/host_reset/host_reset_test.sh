@@ -15,7 +15,7 @@ seeds=("$@")
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3)
 work=${HOST_RESET_WORK:-build/host-reset-test}
 rtl=${HOST_RESET_RTL:-rtl}
-cases=(a b c d e f)
+cases=(a b c d e f g)
 
 fail() {
     echo "FAIL  host_reset  $*"
@@ -82,18 +82,20 @@ for name in json.load(open("designs/chip.json"))["files"]:
     print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)' "$rtl") \
     || fail "cannot read designs/chip.json"
 [ "${#files[@]}" -gt 0 ] || fail "no source file in designs/chip.json"
-files+=(model/obb_model_pkg.sv tb/obb_tb_jtag.sv tb/obb_tb_frontend.sv tests/host_reset/host_reset_tb.sv)
+files+=(model/obb_model_pkg.sv tb/obb_tb_jtag.sv tb/obb_tb_frontend.sv)
 
-# FUNCTIONAL selects the SRAM models without timing checks
-obj=$work/obj
-if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-        --x-initial unique --x-assign unique --top-module host_reset_tb --Mdir "$obj" -o bench \
-        -j 4 -Imodel -Itb -I"$rtl" \
-        "${models[@]}" "${files[@]}" >"$work/build.log" 2>&1; then
-    tail -n 20 "$work/build.log"
-    fail "the bench does not build (see $work/build.log)"
-fi
+# Cases a to f run in host_reset_tb, case g in short_reset_tb. FUNCTIONAL
+# selects the SRAM models without timing checks.
+for top in host_reset_tb short_reset_tb; do
+    if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+            --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top" -o bench \
+            -j 4 -Imodel -Itb -Itests/host_reset -I"$rtl" \
+            "${models[@]}" "${files[@]}" "tests/host_reset/$top.sv" >"$work/build-$top.log" 2>&1; then
+        tail -n 20 "$work/build-$top.log"
+        fail "$top does not build (see $work/build-$top.log)"
+    fi
+done
 
 # ============================================================================
 # Runs
@@ -107,7 +109,9 @@ for seed in "${seeds[@]}"; do
         while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
             wait -n
         done
-        (timeout 600 "$obj/bench" "+verilator+seed+$seed" "+case=$name" >"$work/seed$seed-$name.log" 2>&1
+        top=host_reset_tb
+        [ "$name" = g ] && top=short_reset_tb
+        (timeout 600 "$work/$top/bench" "+verilator+seed+$seed" "+case=$name" >"$work/seed$seed-$name.log" 2>&1
          echo "exit status $?" >>"$work/seed$seed-$name.log") &
     done
     wait

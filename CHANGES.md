@@ -17,11 +17,19 @@ layout of the chip. The channel is unchanged.
   within one CLK period by TRST_N gave a pulse that the clk half might never
   sample. TRST_N now lowers the request on the next TCK rise, through
   core_in_reset, and only RST_N and TRST_N together clear it at once.
+- An access launched in the first TCK cycles after a RST_N shorter than
+  about two TCK periods was carried out and also flagged in DROPPED, since
+  the tck half's reset entry came after the clk half had left reset. The
+  clk half now synchronizes core_in_reset and serves no request after reset
+  until it has seen core_in_reset rise and fall, so such an access is only
+  dropped and flagged (not in the test modes).
 - The RST_N minimum of 400 ns now holds at every TCK rate and with TCK
   stopped (specification, section 3.4).
 - tests/host_reset covers both, with two faults in signoff/chip.toml, and
-  two more cases: RST_N and TRST_N together, held to their documented
-  outcome, and TCK stopped high. tests/host_reset/netlist_test.sh runs them
+  three more cases: RST_N and TRST_N together, held to their documented
+  outcome, TCK stopped high, and a write launched just after a short RST_N
+  ends, which must be carried out or flagged but not both (case g, a bench
+  of its own). tests/host_reset/netlist_test.sh runs them
   on the routed netlists of the hand-off release.
 - Interface section 7 states that a read finished in the clk half after
   TRST_N returns no word.
@@ -30,6 +38,11 @@ layout of the chip. The channel is unchanged.
   the endpoint instance's origin (029731a), and a last stage,
   flow/scripts/eco_fix.tcl, mends antenna nets, fanout and channel pin hold
   that the rounds leave.
+- The last ECO stage checks all three modes again after its fix, with one
+  more repair round where a check misses. make signoff fails on any
+  capacitance miss other than the TDO pad pin's, which the pending row
+  cannot single out (scripts/pending_capacitance.py).
+- The chip level runs its flow on twelve threads, the channel on six.
 - The scan capture check pairs a flop that holds its register inverted with
   the complement of the RTL bit.
 - The layout is not yet signed off (run 013, S26 and S28).
