@@ -142,10 +142,13 @@ proc drive_nets { nets buffer } {
 # corner are listed; a strong buffer beside each driver then takes the wire.
 proc slow_stage_nets { margin slew_limit } {
   set nets {}
+  # A path object is freed by the next timing query, so each path's pins are
+  # taken before any property is read.
   set ends [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $margin -scenes slow]
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
+  set paths [lmap path_end $ends { [$path_end path] pins }]
+  foreach path_pins $paths {
+    foreach pin $path_pins {
       if { [get_property $pin direction] ne "output" } {
         continue
       }
