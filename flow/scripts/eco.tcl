@@ -152,13 +152,16 @@ proc slow_stage_nets { margin slew_limit } {
       if { [get_property $pin direction] ne "output" } {
         continue
       }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" } {
+        continue
+      }
       # The launching register or latch ends the data part of the path. A
       # delay cell (sg13g2_dlygate*) is a data stage like any other.
-      if { [regexp {^sg13g2_(s?df|dl[hl])} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      if { [regexp {^sg13g2_(s?df|dl[hl])} [[[$iterm getInst] getMaster] getName]] } {
         break
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      if { $iterm eq "NULL" || ![drivable_net $iterm] } {
+      if { ![drivable_net $iterm] } {
         continue
       }
       if { [get_property $pin slew_max] > $slew_limit } {
