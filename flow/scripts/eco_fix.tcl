@@ -121,7 +121,38 @@ proc block_hold_pins { margin reserve } {
     }
     lappend found [list $pin [get_property $pin slack_min]]
   }
-  return $found
+
+  # Every other channel pin on the net of a listed pin gets a delay cell too.
+  # The net is routed again without the listed load, and the wire to the
+  # others gets shorter: in S28, channel 3's cfg_wdata[17] lost 0.17 ns of
+  # hold when the same net's pins at channels 0 and 1 got their cells.
+  set listed [dict create]
+  foreach entry $found {
+    dict set listed [get_full_name [lindex $entry 0]] 1
+  }
+  set siblings {}
+  foreach entry $found {
+    foreach other [get_pins -of_objects [get_nets -of_objects [lindex $entry 0]]] {
+      set name [get_full_name $other]
+      if { [dict exists $listed $name] } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $other]
+      if { $iterm eq "NULL" || ![$iterm isInputSignal]
+           || [[[$iterm getInst] getMaster] getName] ni $::env(ECO_HOLD_BLOCKS) } {
+        continue
+      }
+      dict set listed $name 1
+      set setup [get_property $other slack_max]
+      if { $setup < $reserve } {
+        puts "Channel pin $name kept: setup slack $setup ns"
+        continue
+      }
+      lappend siblings [list $other [get_property $other slack_min]]
+    }
+  }
+  puts "Channel pins on the same nets: [llength $siblings]"
+  return [concat $found $siblings]
 }
 
 set antenna [antenna_nets $reports/6_fix_antenna_before.rpt]
