@@ -155,12 +155,45 @@ proc block_hold_pins { margin reserve } {
   return [concat $found $siblings]
 }
 
+# Channel outputs over slew or load
+# The ECO rounds buffer nets of standard cells alone, beside the driver's
+# origin, so a channel output on a long wire stays over its limit: in S29,
+# channel 1's scan_out reached the estimator's first scan flop over 1.6 mm
+# with 2.58 ns of slew at slow against 2.51. Such a net gets a buffer beside
+# the channel's pin.
+proc block_output_nets { } {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $::env(ECO_HOLD_BLOCKS) } {
+        dict set nets [[$iterm getNet] getName] $driver
+      }
+    }
+  }
+  return $nets
+}
+
 set antenna [antenna_nets $reports/6_fix_antenna_before.rpt]
 set fanout [fanout_pins]
 set hold_pins [block_hold_pins $::env(ECO_BLOCK_HOLD_MARGIN) $::env(ECO_MEND_SETUP)]
+set block_outputs [block_output_nets]
 puts "Antenna nets after the ECO rounds: [llength $antenna], pins over fanout: [llength $fanout],\
-  channel pins under the hold margin: [llength $hold_pins]"
-if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 } {
+  channel pins under the hold margin: [llength $hold_pins], channel outputs over slew or load: [dict size $block_outputs]"
+if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 && [dict size $block_outputs] == 0 } {
   exit
 }
 
@@ -187,6 +220,21 @@ foreach entry $hold_pins {
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
     -buffer_name eco_pin_hold_$index -net_name eco_pin_hold_net_$index
   puts "Delay cell eco_pin_hold_$index at [get_full_name $pin]: hold [format %.3f $hold] ns before"
+  incr index
+}
+
+# Buffers beside channel outputs
+set index 0
+dict for {name driver} $block_outputs {
+  while { [$block findInst eco_block_drive_$index] ne "NULL" } {
+    incr index
+  }
+  lassign [pin_xy $driver] x y
+  insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -net [get_nets $name] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_block_drive_$index -net_name eco_block_drive_net_$index
+  puts "Buffer eco_block_drive_$index beside [[$driver getInst] getName]/[[$driver getMTerm] getName] on $name"
+  lappend touched $name eco_block_drive_net_$index
   incr index
 }
 
