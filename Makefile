@@ -247,11 +247,14 @@ $(B)/6_eco.rounds: $(B)/5_route.odb $(B)/eco.stamp
 	mv $(B)/6_eco.rounds.tmp $(B)/6_eco.rounds
 
 # Diodes and fanout splits for what the last route left, then the final
-# database. The fix routes nets again, so all three modes are checked once
-# more, with one more repair round and its test steps where a check misses.
+# database. The stage extracts the rounds' database again first, since its
+# own checks overwrite the parasitics. The fix routes nets again, so all
+# three modes are checked once more, with one more repair round and its test
+# steps where a check misses.
 $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
 	cp $(B)/6_rounds.odb $(B)/6_eco.odb
-	$(TIMED) $(OPENROAD) flow/scripts/eco_fix.tcl 2>&1 | tee $(B)/logs/6_fix.log
+	SIGNOFF_MODE=func ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/logs/6_fix.log
+	$(TIMED) $(OPENROAD) flow/scripts/eco_fix.tcl 2>&1 | tee -a $(B)/logs/6_fix.log
 	rm -f $(B)/6_eco*.status $(B)/6_eco_stages_*.txt $(B)/6_eco_clock_pins.txt
 	for mode in func shift capture; do \
 	  SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
