@@ -320,7 +320,8 @@ verilator --binary --timing -O1 -j "$threads" --top-module scan_capture_tb \
 # A random state opens a gate whose enable is the AND of n register bits in
 # one capture of 2^n, and the pass record's gate needs 15 (pass_cycle at
 # PASS_LAST, 9359). The replay gate needs only rep_req, but no random seed
-# loaded it with 1 on the 1.5 netlists. The bench's pattern source is linear in its seed, so each
+# loaded it with 1 on the 1.5 netlists, and on S29's netlists no random seed
+# loaded channel 1's running bit. The bench's pattern source is linear in its seed, so each
 # state below is loaded by solving for a seed over GF(2). Gates whose states
 # agree share a seed. The gate counts then show whether each one opened.
 cat >directed_states.txt <<'EOF'
@@ -352,6 +353,14 @@ u_core.u_seq.u_gate_pass_record.u_cell
     u_core.u_seq.pass_cycle[13:0]=9359
 u_core.u_seq.u_gate_replay.u_cell
     u_core.u_seq.rep_req[0]=1
+u_core.g_channel[0].u_channel.u_clock_gate.u_cell
+    u_core.g_channel[0].u_channel.running[0]=1
+u_core.g_channel[1].u_channel.u_clock_gate.u_cell
+    u_core.g_channel[1].u_channel.running[0]=1
+u_core.g_channel[2].u_channel.u_clock_gate.u_cell
+    u_core.g_channel[2].u_channel.running[0]=1
+u_core.g_channel[3].u_channel.u_clock_gate.u_cell
+    u_core.g_channel[3].u_channel.running[0]=1
 EOF
 
 python3 - elements.txt scan_capture_sizes.svh mapping.txt directed_states.txt directed_seeds.txt <<'PYTHON'
