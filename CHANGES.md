@@ -45,7 +45,14 @@ layout of the chip. The channel is unchanged.
 - The chip level runs its flow on twelve threads, the channel on six.
 - The scan capture check pairs a flop that holds its register inverted with
   the complement of the RTL bit.
-- The layout is not yet signed off (run 013, S26 and S28).
+- The last ECO stage gives every channel pin on the net of a mended pin a
+  delay cell as well (c5efa3a), and buffers a channel output net over its
+  slew or load limit beside the channel's pin (a0bd191). The slow stage
+  search takes its paths' pins before it reads any property (42183f1,
+  8551eb0).
+- views/chip/obb_chip_func.sdc is the release view of S29.
+- The chip was laid out again (S29). It meets timing in every mode and
+  corner, and is not yet signed off: one net's slew misses (run 014).
 
 ## 1.4
 

@@ -33,13 +33,17 @@ as 1.2 and 1.3 are.
 
 Release 1.5 mends errata E1 and E7, two ways in which a reset lost a host
 access without a flag, in the RTL of the host crossing's tck half (commit
-fc1c95f, record runs/013-release-1.5.rst). The RTL, tests and documents of
-this tree are 1.5's. Its channel is 1.4's and passes sign-off again (S25,
-S27). Its chip layout is not signed off: the last release run, S28 at
-13943a0, fails on one hold path, -0.071 ns at channel 3's cfg_wdata[17],
-which the last ECO stage's own reroute caused. Trial T14 met hold on S28's
-database with one more extracted repair round (+0.031 ns). The figures
-below are release 1.4's.
+fc1c95f, record runs/013-release-1.5.rst), and an access launched just after
+a short RST_N, which was carried out and also flagged, in its clk half
+(commit e9c328d, record runs/014-release-1.5-layout.rst). The RTL, tests and
+documents of this tree are 1.5's. Its channel is 1.4's and passes sign-off
+again (S25, S27, S30). Its chip, laid out again at c5efa3a (S29), is not
+signed off. S29 meets setup (+0.273 ns) and hold (+0.030 ns) in every mode
+and corner, and fails on one net's slew: channel 1's scan_out reaches the
+estimator's first scan flop with 2.578 ns against 2.507 at slow. Its
+committed func SDC view was also stale, and views/chip now holds S29's.
+Commit a0bd191 has the last ECO stage buffer such a net beside the
+channel's pin. The figures below are release 1.4's.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -51,6 +55,8 @@ below are release 1.4's.
 | 1.4 | chip | SIGNOFF OPEN (S22, 28 passed), not signed off | TDO pad load; routing layer (tool) |
 | 1.5 | channel | **SIGNOFF PASS** (S25, S27, equal to S21) | none |
 | 1.5 | chip | SIGNOFF FAIL (S28, 28 passed), not signed off | hold at fast (-0.071 ns); place8363/X load; TDO pad load; routing layer (tool) |
+| 1.5 | channel | **SIGNOFF PASS** (S30, equal to S21) | none |
+| 1.5 | chip | SIGNOFF FAIL (S29, 28 passed), not signed off | slew of channel 1's scan_out net (2.578 against 2.507 ns); committed func SDC view (now updated); TDO pad load; routing layer (tool) |
 
 The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
 slew alone (run 012, sections 5 and 5.1).
@@ -125,7 +131,8 @@ Builds go to `build/`, one folder a level, with a database after each
 stage: synthesis, floorplan, scan, power grid, placement, clock tree,
 test-mode repair, detailed route, ECO rounds, the last ECO fixes
 (flow/scripts/eco_fix.tcl) and GDS. A stage reruns when the
-content of its inputs changes. Flow runs pin six threads.
+content of its inputs changes. Flow runs pin six threads at the channel and
+twelve at the chip.
 
 The project's own checks, each with a case under tests/cases that must fail:
 
@@ -144,10 +151,11 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/clock_report.tcl | clock latency at ports, channels and SRAMs, every SRAM on its output registers' branch and never behind a gate, every clock gate with its registers, skew and enable slack, no gate in series |
 | tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
 | tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
-| tests/host_reset/host_reset_test.sh | errata E1 and E7: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, and both together held to their documented outcome; tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists) |
+| tests/host_reset/host_reset_test.sh | errata E1 and E7: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, and a write launched just after a short RST_N carried out or flagged but not both (case g); tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists) |
 | scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
 | tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
 | scripts/stage_checksums.py | stage outputs of two builds compared by checksum |
+| scripts/pending_capacitance.py | every failing capacitance item of the chip's sign-off holds the TDO pad pin alone, which the pending row covers |
 
 scripts/keepout.py, scripts/scan_list.py, scripts/bond_diagram.py,
 scripts/congestion_map.py and scripts/path_excerpts.py write the keep-out
@@ -166,7 +174,7 @@ map and the worst sign-off paths of each level.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/decap_cells.txt | decap cell capacitance at three corners, generated by scripts/decap_cap.py |
 | runs/README.rst | table of runs and their records |
-| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of the release run, generated |
+| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of the release run (paths_chip_s29.txt: of S29), generated |
 | runs/power_breakdown_*.txt, runs/load_share_*.txt | power by group and unit, and register load shares, of releases 1.3 and 1.4, generated |
 | runs/stage_checksums.txt | checksums of every stage output of the two release builds, generated |
 | runs/clock_bank0.txt | bank 0's clock tree of S9 (release 1.1), generated |
@@ -175,26 +183,40 @@ map and the worst sign-off paths of each level.
 ## Open items
 
 The two standing misses, TDO pad load and routing layers, stand in
-`signoff/pending` with their reasons. Open at release 1.4:
+`signoff/pending` with their reasons. Open in release 1.5:
 
-- **Release 1.5 layout (S28, SIGNOFF FAIL):** the ECO's hold delay cells
-  stood at the channel's origin, far from its pins, in S24. With them beside
-  the pins, S26 met timing but failed antenna (2 nets), fanout (1 output),
-  crossings (entry order) and rebuilt (stale view SDC), and flat timing
-  read -0.010 ns of hold through channel 1. S28 mends those with a last ECO
-  stage (flow/scripts/eco_fix.tcl), but that stage's reroute left one hold
-  path at -0.071 ns (flat timing -0.099 ns), and place8363/X at 308.1 fF
-  against 300 fF, which the TDO pending row hides in the same capacitance
-  items. The next run adds an extracted check and repair round after the
-  last stage; T14 showed hold met that way (run 013, sections 4 to 6).
-- **Project checks on S28:** `make signoff` passed 41 of its 43 steps; the
-  chip's sign-off and flat_timing fail on the hold path above. On S26,
-  scan_capture failed until the check learnt that core_reset_seen is held
-  inverted.
+- **Release 1.5 layout (S29, SIGNOFF FAIL):** the chip was laid out again
+  for the clk half's change (run 014). Timing, antenna, crossings, power,
+  IR drop, DRC and LVS pass, and no capacitance miss stands beside the TDO
+  pad's. Electrical fails on the slew of one net that channel 1's scan_out
+  drives, which the ECO rounds do not buffer since a channel drives it, and
+  rebuilt failed on the committed func SDC view, which now holds S29's. The
+  last stage, which buffers that net since a0bd191, was started again at
+  f50b3b8 in S29's build and has not been signed off.
+- **Project checks on S29:** `make signoff` passed 42 of its 45 steps.
+  Besides the chip's sign-off, scan_capture and its failing case
+  scan_capture_gates_bad failed because no seed opened channel 1's clock
+  gate; every flop equalled the RTL. With the channels' running bits loaded
+  by directed seeds, both pass on S29 (run 014, section 3).
+- **ECO stage convergence:** each ECO round and the last stage's repair
+  round buffer nets that are over their limits, and the faster nets then
+  break hold at the channel pins of the same nets, which the next step
+  mends. S29 ended at +0.030 ns of hold after the last stage's test steps.
+  The last check in each mode after the last step is the final database's
+  own extraction, not a further repair.
 - **Host reset coverage:** a read cut by TRST_N alone returns RDATA 0 with
   no flag, as interface section 7 states, and no case holds it. On the fixed
   RTL no read of cases d and e is carried out, so the own-word check has
-  fired only on the old RTL.
+  fired only on the old RTL. Case g launches snapshot writes alone, with TCK
+  up to 4 MHz and RST_N edges at least 2 ns from a TCK rise, and it accepts
+  an access carried out with DROPPED 0 as well as one dropped and flagged,
+  where specification section 3.4 asks for the second; no attempt takes the
+  first outcome on the current RTL.
+- **TDO pending row:** sign-off's capacitance items each hold every pin of
+  a mode and corner, so the TDO row covers whole items.
+  scripts/pending_capacitance.py, a step of `make signoff`, fails on any
+  other pin over its capacitance limit in them; on S29 it finds the TDO pin
+  alone.
 - **TDO pad load (electrical):** the TDO pad's pin carries the specified
   10 pF board load plus its own 0.25 pF, against tables that end at 10 pF.
   Every tri-state pad of the kit ends there, and TDO must be tri-state.
