@@ -23,6 +23,9 @@ S29    chip      8551eb0     ECO rounds from S29's routed database
 S29    chip      c5efa3a     the last stage, GDS, and make signoff
 S30    channel   c5efa3a     the channel's part of the same make signoff; its
                              outputs equal S27's
+S31    chip      f50b3b8     the last stage again from S29's rounds database, then
+                             make signoff at e368401; SIGNOFF OPEN
+S32    channel   e368401     the channel's part of that make signoff, equal to S27
 =====  ========  ==========  ==========================================================
 
 1. The change and its tests
@@ -171,7 +174,7 @@ net and placed eco_block_drive_0 beside channel 1's pin. A first rerun of
 the last stage at a0bd191 in S29's build read the parasitics that S29's own
 last checks had left (75 channel pins where S29 listed 72), and was stopped.
 Commit f50b3b8 has the stage extract its copy of the rounds' database first,
-and the stage was started again at f50b3b8. It has not been signed off.
+and the stage ran again at f50b3b8 (S31, section 4).
 chip_final_s29.png in this folder is S29's routed chip, drawn by the GDS
 stage.
 
@@ -198,16 +201,56 @@ while the run went on, for the last stage's changes above, which none of
 its checks read; paths_chip_s29.txt in this folder, the worst sign-off
 paths of S29, names a0bd191 for that reason.
 
-4. Open
+4. The last stage again (S31, S32)
+==================================
+
+The last stage ran again at f50b3b8 in S29's build, from the rounds'
+database, which it extracted first. Its fixes put eco_block_drive_0 (an
+sg13g2_buf_4) beside channel 1's ``scan_out`` pin and delay cells at 87
+channel pins (73 under the margin and 14 more on their nets), and three
+antenna rounds followed its route (28, 13 and 1 net).
+
+=================== ============== ============== =============================
+check               func setup     shift, capture what followed
+                    / hold (ns)    setup / hold
+=================== ============== ============== =============================
+rounds' database    +0.269/+0.024  n.a.           the fixes above
+after the fixes     +0.261/+0.022  +1.185/+0.014  repair: 1 strong buffer, 8
+                                                  delay cells
+after the repair    +0.259/-0.052  +1.188/-0.052  test steps: 5 delay cells
+                                                  (shift); capture met
+final extraction    +0.275/+0.032  n.a.
+=================== ============== ============== =============================
+
+``make signoff`` then ran at e368401 in the same build. The channel's last
+stage ran again for a0bd191 with nothing to mend, and S32, its sign-off, is
+**SIGNOFF PASS** with 28 passed and a database equal to S27's. S31, the
+chip's, is SIGNOFF OPEN with 29 checks passed, open only on its two standing
+rows, as release 1.4's S22 is:
+
+============ ================================================================
+check        result
+============ ================================================================
+slack        57 of 57: setup +0.275 ns (func, slow), +1.190 ns (shift and
+             capture), hold +0.032 ns (fast, every mode)
+electrical   open: capacitance holds the TDO pad pin alone (pending row);
+             slew and fanout pass
+rebuilt      3 of 3, with S29's func SDC view
+routing      open, the standing tool row
+other checks pass: antenna, crossings (21 of 21), clocks (slew 93.0 ps),
+             power 22.73 mW, IR drop 0.18%, DRC, LVS, levels, goals, faults
+             (3 of 3)
+============ ================================================================
+
+chip_final_s31.png in this folder is S31's routed chip, drawn by the GDS
+stage.
+
+5. Open
 =======
 
-* S29 fails sign-off on the slew of channel 1's scan_out net, and the last
-  stage that buffers it (a0bd191, f50b3b8) has not been run through to
-  sign-off. Rebuilt passes once views/chip holds S29's func SDC view, which
-  the next run has to confirm.
 * The ECO rounds and the last stage's repair each trade a slew or load miss
   for a hold miss at the channel pins of the same net, which the next step
-  mends. S29 converged to +0.030 ns, with no margin left beyond the
-  sign-off's own.
+  mends. S29 and S31 ended at +0.030 and +0.032 ns, with no margin left
+  beyond the sign-off's own.
 * Case g checks snapshot writes alone, at TCK up to 4 MHz, and accepts an
   access carried out with DROPPED 0 as well as one dropped and flagged.

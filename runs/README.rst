@@ -474,6 +474,15 @@ folder.
      - 4 global
      - 0 (deck)
      - 435,850
+   * - S31
+     - chip
+     - 1.5, sign-off
+     - +0.275
+     - 0.000
+     - +0.032 fast
+     - 4 global
+     - 0 (deck)
+     - 436,091
 
 Records:
 
@@ -503,7 +512,7 @@ Records:
 * 013-release-1.5.rst: S23 to S28 and T10 to T14, errata E1 and E7 in the
   RTL of the host crossing, the release runs, the ECO's delay cell placement,
   its last stage and the host reset cases on more inputs.
-* 014-release-1.5-layout.rst: S29 and S30, the clk half's wait after RST_N,
+* 014-release-1.5-layout.rst: S29 to S32, the clk half's wait after RST_N,
   case g, the chip laid out again and its sign-off.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
@@ -535,7 +544,9 @@ from synthesis in a fresh clone with S27's channel build copied in, at
 303c28d to the routed database, at 8551eb0 through the ECO rounds and at
 c5efa3a from the last stage on, with make signoff; S30 is the channel's
 part of that make signoff, equal to S27, and has no row. T15 ran the last
-stage of a0bd191 on a copy of S29's rounds database. From R2
+stage of a0bd191 on a copy of S29's rounds database. S31 is S29's last
+stage again at f50b3b8 in the same build, with make signoff at e368401,
+and S32 the channel's part of it, equal to S27, with no row. From R2
 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
@@ -544,6 +555,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29) and channel_final.png (S21)
+report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

@@ -51,8 +51,9 @@ layout of the chip. The channel is unchanged.
   search takes its paths' pins before it reads any property (42183f1,
   8551eb0).
 - views/chip/obb_chip_func.sdc is the release view of S29.
-- The chip was laid out again (S29). It meets timing in every mode and
-  corner, and is not yet signed off: one net's slew misses (run 014).
+- The chip was laid out again (S29, with its last stage again in S31).
+  S31 is SIGNOFF OPEN on the two standing rows alone, with setup
+  +0.275 ns, hold +0.032 ns and 22.73 mW (run 014).
 
 ## 1.4
 

@@ -37,13 +37,12 @@ fc1c95f, record runs/013-release-1.5.rst), and an access launched just after
 a short RST_N, which was carried out and also flagged, in its clk half
 (commit e9c328d, record runs/014-release-1.5-layout.rst). The RTL, tests and
 documents of this tree are 1.5's. Its channel is 1.4's and passes sign-off
-again (S25, S27, S30). Its chip, laid out again at c5efa3a (S29), is not
-signed off. S29 meets setup (+0.273 ns) and hold (+0.030 ns) in every mode
-and corner, and fails on one net's slew: channel 1's scan_out reaches the
-estimator's first scan flop with 2.578 ns against 2.507 at slow. Its
-committed func SDC view was also stale, and views/chip now holds S29's.
-Commit a0bd191 has the last ECO stage buffer such a net beside the
-channel's pin. The figures below are release 1.4's.
+again (S25, S27, S30, S32). Its chip was laid out again (S29, from
+synthesis at c5efa3a), and its last ECO stage ran again at f50b3b8 (S31),
+which buffers channel 1's scan_out net that failed S29 on slew. S31's
+`make signoff` at e368401 gives the chip SIGNOFF OPEN, open only on its two
+standing rows, as 1.2 to 1.4 are: setup +0.275 ns, hold +0.032 ns, clock
+slew 93.0 ps, 22.73 mW. The figures below are release 1.4's.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -57,6 +56,8 @@ channel's pin. The figures below are release 1.4's.
 | 1.5 | chip | SIGNOFF FAIL (S28, 28 passed), not signed off | hold at fast (-0.071 ns); place8363/X load; TDO pad load; routing layer (tool) |
 | 1.5 | channel | **SIGNOFF PASS** (S30, equal to S21) | none |
 | 1.5 | chip | SIGNOFF FAIL (S29, 28 passed), not signed off | slew of channel 1's scan_out net (2.578 against 2.507 ns); committed func SDC view (now updated); TDO pad load; routing layer (tool) |
+| 1.5 | channel | **SIGNOFF PASS** (S32, equal to S21) | none |
+| 1.5 | chip | SIGNOFF OPEN (S31, 29 passed), not signed off | TDO pad load; routing layer (tool) |
 
 The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
 slew alone (run 012, sections 5 and 5.1).
@@ -185,14 +186,13 @@ map and the worst sign-off paths of each level.
 The two standing misses, TDO pad load and routing layers, stand in
 `signoff/pending` with their reasons. Open in release 1.5:
 
-- **Release 1.5 layout (S29, SIGNOFF FAIL):** the chip was laid out again
-  for the clk half's change (run 014). Timing, antenna, crossings, power,
-  IR drop, DRC and LVS pass, and no capacitance miss stands beside the TDO
-  pad's. Electrical fails on the slew of one net that channel 1's scan_out
-  drives, which the ECO rounds do not buffer since a channel drives it, and
-  rebuilt failed on the committed func SDC view, which now holds S29's. The
-  last stage, which buffers that net since a0bd191, was started again at
-  f50b3b8 in S29's build and has not been signed off.
+- **Release 1.5 layout (S31, SIGNOFF OPEN):** the chip was laid out again
+  for the clk half's change (run 014). S29 failed on the slew of the net
+  that channel 1's scan_out drives, which the ECO rounds do not buffer since
+  a channel drives it, and on its stale committed func SDC view. The last
+  stage buffers that net since a0bd191, and S31, that stage again on S29's
+  rounds database, is open only on the TDO pad load and the routing layer
+  row. No capacitance miss stands beside the TDO pad's.
 - **Project checks on S29:** `make signoff` passed 42 of its 45 steps.
   Besides the chip's sign-off, scan_capture and its failing case
   scan_capture_gates_bad failed because no seed opened channel 1's clock
