@@ -242,8 +242,13 @@ other checks pass: antenna, crossings (21 of 21), clocks (slew 93.0 ps),
              (3 of 3)
 ============ ================================================================
 
-chip_final_s31.png in this folder is S31's routed chip, drawn by the GDS
-stage.
+``make signoff`` passed 45 of its 45 steps in 4,004 s. pending_capacitance
+finds the TDO pad pin alone in all nine capacitance items. flat_timing passes
+in every mode and corner (setup +0.101 ns at slow in func, hold +0.032 ns at
+fast), scan_capture compares 7,639 of 7,639 flops equal and opens 41 of 41
+gates, and host_reset passes 7 of 7 cases on S31's routed netlists.
+chip_final_s31.png and paths_chip_s31.txt in this folder are S31's routed
+chip, drawn by the GDS stage, and its worst sign-off paths.
 
 5. Open
 =======
