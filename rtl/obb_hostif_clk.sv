@@ -130,8 +130,10 @@ module obb_hostif_clk (
   // The tck half sees RST_N through its reset mark, on the second TCK rise after RST_N
   // begins, which can be after RST_N has ended and this half has left reset. The clk half
   // therefore stays in RESET_EXIT until it has seen the tck half's core_in_reset rise and
-  // fall again. By then the tck half has dropped and flagged every request raised before
-  // its reset entry and lowered the request, and launches none until core_in_reset falls.
+  // fall again. By then the tck half has lowered every request raised before its reset
+  // entry and launches none until core_in_reset falls. It flags such a request in DROPPED
+  // of HOST at its reset entry, unless TRST_N has cancelled that entry; the clk half then
+  // flags it in status DROPPED (Dropped request, below).
   // These flops have no reset, so the clk half sees the true state in its first cycle.
   // In the test modes the tck half samples the RST_N pad and can miss a pulse given with
   // CLK stopped, so the clk half leaves RESET_EXIT after one cycle.
@@ -155,8 +157,8 @@ module obb_hostif_clk (
   // Access sequence
   // In RESET_EXIT and IDLE the acknowledge follows the request unless an access starts.
   // That returns it to 0 after each access, and while TRST_N is seen, or until the tck
-  // half has followed RST_N, it takes up a request unserved. The tck half flags such a
-  // request itself, at its reset entry.
+  // half has followed RST_N, it takes up a request unserved. The tck half flags a request
+  // taken up in RESET_EXIT at its reset entry, and the clk half flags the others.
   assign start = (state == IDLE) && !tap_in_reset && req_seen && !ack_level;
   assign adopt = (state == RESET_EXIT) || ((state == IDLE) && !start);
 
@@ -185,11 +187,17 @@ module obb_hostif_clk (
   end
 
   // Dropped request
+  // A request seen while TRST_N is seen, and not served, sets status DROPPED. In IDLE that
+  // is a request not yet acknowledged. In RESET_EXIT it is any request seen, since none is
+  // served there: TRST_N cancels the tck half's reset entry that would flag a request
+  // taken up before it, and clears DROPPED of HOST. The request is seen together with the
+  // synchronized TRST_N, because it falls on a TCK rise after TRST_N begins and crosses
+  // two more stages than TRST_N.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_drop_set <= 1'b0;
     end else begin
-      seq_drop_set <= (state == IDLE) && tap_in_reset && req_seen && !ack_level;
+      seq_drop_set <= tap_in_reset && req_seen && ((state == RESET_EXIT) || ((state == IDLE) && !ack_level));
     end
   end
 
