@@ -324,6 +324,18 @@ corrected in this design. Each has a workaround for the host or the board.
      - Release 1.4 and earlier: apply RST_N only when no access is pending,
        or keep TCK running and hold RST_N for at least three TCK periods.
        Release 1.5 needs no workaround for E7.
+   * - E8
+     - A HOST access whose request is high when a RST_N pulse ends, followed
+       by TRST_N before the tck half's reset entry (up to the third TCK rise
+       after RST_N began), was lost with neither DROPPED bit set. TRST_N
+       cancels the reset entry that flags the access in DROPPED of HOST, and
+       the clk half set status DROPPED only outside its reset exit state.
+       Fixed in release 1.5 in the RTL: the clk half sets status DROPPED for
+       every request that it sees with TRST_N in its reset exit state
+       (specification, section 3.2).
+     - Release 1.4 and earlier: apply RST_N only when no access is pending,
+       as for E7, or assert TRST_N after a RST_N only once STATUS has read
+       CORE_IN_RESET = 0. Release 1.5 needs no workaround for E8.
 
 8. Spare cells and decap
 ========================

@@ -202,9 +202,10 @@ CAPTURE_DONE and PASS_DONE stay set until CLEAR_DONE or RST_N. CLEAR_ERRORS
 clears REJECTED and DROPPED, and both clears act whatever else the write
 holds. IRQ is high while
 (CAPTURE_DONE and IRQ_CAPTURE) or (PASS_DONE and IRQ_PASS). DROPPED is set when
-the clk half of the host crossing drops a request that arrives while it sees
-TRST_N (specification section 3.2). A request lost to RST_N is flagged in
-DROPPED of the HOST register instead, at any TCK rate, and on the third TCK
+the clk half of the host crossing drops a request that is high while it sees
+TRST_N and that it has not served (specification section 3.2). A request
+lost to RST_N alone is flagged in DROPPED of the HOST register instead, at
+any TCK rate, and on the third TCK
 rise after TCK restarts if it was stopped. A HOST capture on that rise still
 reads DROPPED = 0 with CORE_IN_RESET = 1. PASS_COUNT counts completed passes, and its
 bit 0 before a pass selects that pass's half of the epoch buffer.

@@ -303,7 +303,9 @@ follows.
   request at 0, the value that the acknowledge holds in reset. An access
   pending when RST_N makes core_in_reset rise is dropped and flagged the same
   way, and the clk half has not started it unless it started before RST_N
-  began. TRST_N makes no such entry and leaves DROPPED of HOST at 0. In the
+  began. TRST_N makes no such entry and leaves DROPPED of HOST at 0. A
+  request that the clk half holds in its reset exit state when it sees
+  TRST_N is therefore flagged in status DROPPED, as in the first item. In the
   test modes the synchronizer samples the RST_N pad instead, and the clk half
   leaves its reset exit state after one cycle.
 * RST_N and TRST_N low together clear both levels at once and leave no flag.
