@@ -285,14 +285,16 @@ of the interface specification (section 7) for an access cut by a reset. An
 access cut by RST_N or TRST_N alone is carried out or dropped with a flag, and
 never lost. An access cut by RST_N and TRST_N together may be lost, and no
 flag is left. Cases a to f run in one bench
-(``tests/host_reset/host_reset_tb.sv``) and case g in another
-(``tests/host_reset/short_reset_tb.sv``), which share the board, TAP tasks
-and checks of ``tests/host_reset/host_bench.svh``. Both drive the chip's pins alone,
+(``tests/host_reset/host_reset_tb.sv``), case g in a second
+(``tests/host_reset/short_reset_tb.sv``) and case h in a third
+(``tests/host_reset/reset_trst_tb.sv``), which share the board, TAP tasks
+and checks of ``tests/host_reset/host_bench.svh``. All three drive the chip's pins alone,
 with the board's TAP driver. Each attempt launches one access by a HOST scan
 and starts a reset a set time after the TCK rise that ends Update-DR, or in
-case g ends RST_N a set time before that rise. It then polls STATUS until
-PENDING and CORE_IN_RESET read 0, captures HOST and reads the result back.
-The attempts are listed below.
+case g ends RST_N a set time before that rise. Case h places RST_N before or
+just after that rise and follows it with TRST_N. Each attempt then polls
+STATUS until PENDING and CORE_IN_RESET read 0, captures HOST and reads the
+result back. The attempts are listed below.
 
 ==== ============================== ===================================== ========
 case access                         reset and TCK                         attempts
@@ -326,6 +328,13 @@ g    write of snapshot word 0x692   RST_N for 400 to 440 ns, ending       44
                                     within one TCK period before the
                                     launch and holding no, one or two
                                     TCK rises, TCK at 0.5 to 4 MHz
+h    write of a random snapshot     RST_N for 400 to 440 ns holding no    50
+     word                           or one TCK rise, ending before the
+                                    launch or beginning 2 to 20 ns after
+                                    it, then TRST_N for 50 to 300 ns
+                                    with TMS high before the third TCK
+                                    rise after RST_N began, TCK at 0.5
+                                    to 4 MHz
 ==== ============================== ===================================== ========
 
 In cases a to d and f an attempt passes when the access is carried out or
@@ -338,7 +347,7 @@ reads 4 afterwards. In cases a to c and f RST_N begins before the first TCK
 rise after the launch, so core_in_reset rises on the second rise, before the
 acknowledge can lower PENDING on the fourth (specification, section 3.2). The
 bench therefore also requires DROPPED of HOST in every attempt of these cases,
-carried out or not. The seven cases run four at a time for seeds 1 to 3 in
+carried out or not. The eight cases run four at a time for seeds 1 to 3 in
 under a minute.
 
 Case e takes each reset at its minimum length from the specification (section
@@ -403,6 +412,47 @@ same 38 attempts at seed 1 while cases a to f pass. Of the faults below,
 ``host_reset_no_mark`` also fails case g, with the 16 attempts whose pulse
 holds no TCK rise lost at seed 1.
 
+Case h covers a write whose request is still high when a short RST_N ends, met
+by TRST_N before the tck half's reset entry, which would drop and flag it on
+the third TCK rise after RST_N began. TRST_N cancels that reset entry and
+clears DROPPED of HOST, so the clk half must flag a request that it drops in
+its reset exit state in DROPPED of the sequencer STATUS (interface
+specification, section 7). Every other attempt launches on the first TCK rise
+after RST_N ends, and the rest 2 to 20 ns before RST_N begins. TRST_N begins
+after both the launch and the end of RST_N, and at least 2 ns before the third
+rise. After TRST_N the host returns to Run-Test/Idle and polls STATUS at the
+rate under test. It then captures HOST, reads the word and reads the sequencer
+STATUS at 10 MHz. An attempt passes when the word reads back with the new
+value or either DROPPED bit is set, and a write launched after RST_N ends
+must not be carried out (specification, section 3.4). DROPPED of HOST is cleared by the STATUS
+update and DROPPED of the sequencer STATUS by CLEAR_ERRORS, and both are read
+back clear before the next attempt.
+
+Two fixed attempts come first, at 0.545 MHz (1,836 ns period) with a 438 ns
+RST_N and a 298 ns TRST_N. In the first, RST_N ends 686.4 ns before the
+launch and TRST_N begins 1,379 ns after it. In the second, RST_N begins 8 ns
+and TRST_N 619 ns after the launch. The other 48 attempts draw the TCK rate
+from 0.5 to 4 MHz, the word, the pulse lengths and the pulse times. A launch
+after RST_N holds no TCK rise in the pulse where the period allows it, or one
+rise, chosen at random. Both RST_N edges stay at least 2 ns from every TCK
+rise. One attempt in four of each kind starts TRST_N within 30 ns of the
+earliest time allowed, and a random delay moves the TCK rises against CLK.
+
+On the RTL of commit 82f34e2 all 50 attempts of case h are dropped and flagged
+in DROPPED of the sequencer STATUS at seeds 1 to 3, with none written and none
+lost. On the RTL of commit ad0bcae, whose clk half flagged a request only in
+its idle state, all 50 are lost at each of these seeds while cases a to g
+pass. On the RTL of 82f34e2 at seed 1, the fault ``host_reset_exit_wait``
+fails case h with 23 attempts lost, all launched before RST_N, and 20 of
+the 25 launches after RST_N carried out without a flag.
+``host_reset_trst_clear`` fails it with one attempt lost, where TRST_N began
+0.15 ns after the launch, and ``host_reset_no_mark`` passes it.
+
+Case h launches writes alone, with the core idle and TCK running. It takes
+no TRST_N that begins at or after the tck half's reset entry, and no RST_N
+that holds two TCK rises. A write launched before RST_N begins passes when
+it is carried out, with or without a flag.
+
 Three more faults take one part of the documented behaviour out of the tck
 half. ``host_reset_no_mark`` feeds the core reset synchronizer from the
 RST_N pad, and ``host_reset_trst_clear`` lets TRST_N alone clear the request
@@ -414,7 +464,7 @@ read's word across both resets. It is applied to a copy of rtl/ by
 the attempts lost (neither carried out nor flagged) in cases a to d and f, and
 the attempts flagged or wrong in case e. It was run on the RTL of commit
 fc1c95f with each patch and on the RTL of the commit before it. It does not
-cover case g.
+cover cases g and h.
 
 ====================== ======== ======== ======== ========= ======== ========
 RTL                    case a   case b   case c   case d    case e   case f

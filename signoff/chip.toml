@@ -220,8 +220,8 @@ reason = "lockup latch of chain 0, open while CLK is low, between channel 0's sc
 
 # The host reset test times RST_N and TRST_N against the launch of a host
 # access at a slow or stopped TCK, which the bench's reset runs do not reach,
-# so it is the project's own. Each fault takes one part of the fix out of the
-# tck half of the crossing.
+# so it is the project's own. Each fault takes one part of the fix out of
+# either half of the crossing.
 [[fault]]
 name    = "host_reset_no_mark"
 patch   = "tests/host_reset/no_mark.patch"
@@ -237,6 +237,12 @@ says    = "BENCH FAIL  host_reset"
 [[fault]]
 name    = "host_reset_exit_wait"
 patch   = "tests/host_reset/exit_wait.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
+[[fault]]
+name    = "host_reset_exit_trst_flag"
+patch   = "tests/host_reset/exit_trst_flag.patch"
 command = "tests/host_reset/host_reset_test.sh"
 says    = "BENCH FAIL  host_reset"
 

@@ -15,7 +15,7 @@ seeds=("$@")
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3)
 work=${HOST_RESET_WORK:-build/host-reset-test}
 rtl=${HOST_RESET_RTL:-rtl}
-cases=(a b c d e f g)
+cases=(a b c d e f g h)
 
 fail() {
     echo "FAIL  host_reset  $*"
@@ -84,9 +84,9 @@ for name in json.load(open("designs/chip.json"))["files"]:
 [ "${#files[@]}" -gt 0 ] || fail "no source file in designs/chip.json"
 files+=(model/obb_model_pkg.sv tb/obb_tb_jtag.sv tb/obb_tb_frontend.sv)
 
-# Cases a to f run in host_reset_tb, case g in short_reset_tb. FUNCTIONAL
-# selects the SRAM models without timing checks.
-for top in host_reset_tb short_reset_tb; do
+# Cases a to f run in host_reset_tb, case g in short_reset_tb and case h in
+# reset_trst_tb. FUNCTIONAL selects the SRAM models without timing checks.
+for top in host_reset_tb short_reset_tb reset_trst_tb; do
     if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
             --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top" -o bench \
@@ -111,6 +111,7 @@ for seed in "${seeds[@]}"; do
         done
         top=host_reset_tb
         [ "$name" = g ] && top=short_reset_tb
+        [ "$name" = h ] && top=reset_trst_tb
         (timeout 600 "$work/$top/bench" "+verilator+seed+$seed" "+case=$name" >"$work/seed$seed-$name.log" 2>&1
          echo "exit status $?" >>"$work/seed$seed-$name.log") &
     done
