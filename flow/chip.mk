@@ -169,7 +169,12 @@ export ANTENNA_MARGIN      := 20
 # The global route has no overflow with the 300 um gap. Congestion is still
 # allowed, so that a run reaches the detailed router and its report, and
 # 5_groute_congestion.rpt lists any overflow left.
-export GROUTE_ARGS         := -allow_congestion -congestion_iterations 10
+# The sclk tree's branch nets cross the middle band from the column, and
+# with the column full they run round the channel stacks. In S33 two of them
+# took 4 mm of Metal2 and Metal3 for 1 mm of span, and hold at fast read
+# -1.185 ns on global routes. Resistance-aware routing puts such nets on the
+# upper layers: the same placement then read -0.048 ns.
+export GROUTE_ARGS         := -allow_congestion -congestion_iterations 10 -resistance_aware
 # Repair on global routes found nothing in 25 minutes of repair_design, and
 # global-route estimates read 0.7 ns below the tree's, so the chip relies on
 # the margin of its repair after the tree.
