@@ -335,6 +335,10 @@ h    write of a random snapshot     RST_N for 400 to 440 ns holding no    50
                                     with TMS high before the third TCK
                                     rise after RST_N began, TCK at 0.5
                                     to 4 MHz
+i    write of a random snapshot     TRST_N for 50 to 300 ns beginning     40
+     word (known miss, run only     0.1 to 30 ns after the launch, then
+     when named)                    RST_N for 400 to 440 ns after a gap
+                                    of 5 to 200 ns, TCK at 0.5 to 4 MHz
 ==== ============================== ===================================== ========
 
 In cases a to d and f an attempt passes when the access is carried out or
@@ -452,6 +456,20 @@ Case h launches writes alone, with the core idle and TCK running. It takes
 no TRST_N that begins at or after the tck half's reset entry, and no RST_N
 that holds two TCK rises. A write launched before RST_N begins passes when
 it is carried out, with or without a flag.
+
+Case i (``tests/host_reset/trst_reset_tb.sv``) takes the two resets in the
+other order. TRST_N begins 0.1 to 30 ns after the launch, and RST_N follows
+it without overlap, before the next TCK rise where the period allows. It is
+the known miss of erratum E9 and runs only when named
+(``HOST_RESET_CASES=i tests/host_reset/host_reset_test.sh``), so make ci and
+make signoff do not run it. On the RTL of commit 82f34e2 it fails: at seed
+1, 24 of 40 writes are lost and 16 carried out, and at seed 2, 22 are lost
+and 18 carried out. Every write is lost whose TRST_N begins less than about
+15 ns after the launch, and none whose TRST_N begins more than 20 ns after
+it. The clk half then sees TRST_N before the request, drops the request and
+sets status DROPPED, and RST_N clears status DROPPED with the rest of the
+clk domain. The tck half makes no reset entry for that RST_N, because TRST_N
+already holds core_in_reset, and TRST_N has cleared DROPPED of HOST.
 
 Three more faults take one part of the documented behaviour out of the tck
 half. ``host_reset_no_mark`` feeds the core reset synchronizer from the

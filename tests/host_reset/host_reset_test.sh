@@ -3,8 +3,9 @@
 # host_reset_test.sh : host accesses cut by RST_N and TRST_N
 # ============================================================================
 # usage: tests/host_reset/host_reset_test.sh [SEED ...]
-# HOST_RESET_RTL names another RTL folder to build in place of rtl/, and
-# HOST_RESET_WORK the build folder. Exits 0 when every case of every seed
+# HOST_RESET_RTL names another RTL folder to build in place of rtl/,
+# HOST_RESET_WORK the build folder and HOST_RESET_CASES the cases (a to h
+# by default; case i is erratum E9's known miss and runs only when named). Exits 0 when every case of every seed
 # prints BENCH PASS, 1 when one fails, 2 on a set-up error.
 set -uo pipefail
 
@@ -15,7 +16,7 @@ seeds=("$@")
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3)
 work=${HOST_RESET_WORK:-build/host-reset-test}
 rtl=${HOST_RESET_RTL:-rtl}
-cases=(a b c d e f g h)
+read -r -a cases <<<"${HOST_RESET_CASES:-a b c d e f g h}"
 
 fail() {
     echo "FAIL  host_reset  $*"
@@ -84,9 +85,24 @@ for name in json.load(open("designs/chip.json"))["files"]:
 [ "${#files[@]}" -gt 0 ] || fail "no source file in designs/chip.json"
 files+=(model/obb_model_pkg.sv tb/obb_tb_jtag.sv tb/obb_tb_frontend.sv)
 
-# Cases a to f run in host_reset_tb, case g in short_reset_tb and case h in
-# reset_trst_tb. FUNCTIONAL selects the SRAM models without timing checks.
-for top in host_reset_tb short_reset_tb reset_trst_tb; do
+# Cases a to f run in host_reset_tb, case g in short_reset_tb, case h in
+# reset_trst_tb and case i in trst_reset_tb. FUNCTIONAL selects the SRAM
+# models without timing checks.
+case_top() {
+    case $1 in
+        [a-f]) echo host_reset_tb ;;
+        g)     echo short_reset_tb ;;
+        h)     echo reset_trst_tb ;;
+        i)     echo trst_reset_tb ;;
+        *)     fail "unknown case $1" ;;
+    esac
+}
+tops=()
+for name in "${cases[@]}"; do
+    top=$(case_top "$name") || exit 2
+    [[ " ${tops[*]} " == *" $top "* ]] || tops+=("$top")
+done
+for top in "${tops[@]}"; do
     if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
             --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top" -o bench \
@@ -109,9 +125,7 @@ for seed in "${seeds[@]}"; do
         while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
             wait -n
         done
-        top=host_reset_tb
-        [ "$name" = g ] && top=short_reset_tb
-        [ "$name" = h ] && top=reset_trst_tb
+        top=$(case_top "$name")
         (timeout 600 "$work/$top/bench" "+verilator+seed+$seed" "+case=$name" >"$work/seed$seed-$name.log" 2>&1
          echo "exit status $?" >>"$work/seed$seed-$name.log") &
     done
