@@ -463,8 +463,8 @@ it without overlap, before the next TCK rise where the period allows. It is
 the known miss of erratum E9 and runs only when named
 (``HOST_RESET_CASES=i tests/host_reset/host_reset_test.sh``), so make ci and
 make signoff do not run it. On the RTL of commit 82f34e2 it fails: at seed
-1, 24 of 40 writes are lost and 16 carried out, and at seed 2, 22 are lost
-and 18 carried out. Every write is lost whose TRST_N begins less than about
+1, 24 of 40 writes are lost and 16 carried out, at seed 2, 22 are lost and
+18 carried out, and at seed 3, 23 are lost and 17 carried out. Every write is lost whose TRST_N begins less than about
 15 ns after the launch, and none whose TRST_N begins more than 20 ns after
 it. The clk half then sees TRST_N before the request, drops the request and
 sets status DROPPED, and RST_N clears status DROPPED with the rest of the

@@ -20,6 +20,11 @@
   localparam int TAP_DROPPED       = 1;
   localparam int TAP_CORE_IN_RESET = 2;
 
+  localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
+  localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
+  localparam logic [63:0] CLEAR_ERRORS = 64'h10;
+  localparam int          SEQ_DROPPED  = 8;
+
   // ==========================================================================
   // Timing
   // ==========================================================================
@@ -28,6 +33,9 @@
   localparam realtime TCK_FAST   = 50.0ns;
   localparam realtime RST_N_MIN  = 400.0ns;
   localparam int      HOST_GAP   = 10;
+
+  // A HOST scan from Run-Test/Idle launches on its last TCK rise
+  localparam int LAUNCH_RISE = HOST_LENGTH + 5;
 
   // ==========================================================================
   // Pads and board
@@ -204,12 +212,67 @@
                     captured[HOST_CORE_IN_RESET]));
   endtask
 
+  task automatic host_read(input logic [15:0] address, output logic [63:0] data);
+    logic [81:0] captured;
+
+    host_scan(1'b1, 1'b0, address, 64'h0, captured);
+    expect_idle(captured, $sformatf("read of %h", address));
+    u_jtag.idle(HOST_GAP);
+    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+    expect_idle(captured, $sformatf("result of the read of %h", address));
+    data = captured[63:0];
+  endtask
+
+  // The controller sits in Test-Logic-Reset after TRST_N
+  task automatic resume_after_trst();
+    u_jtag.align();
+    u_jtag.move(1'b0);
+    ir_current = IR_IDCODE;
+  endtask
+
   task automatic host_write(input logic [15:0] address, input logic [63:0] data);
     logic [81:0] captured;
 
     host_scan(1'b1, 1'b1, address, data, captured);
     expect_idle(captured, $sformatf("write of %h", address));
     u_jtag.idle(HOST_GAP);
+  endtask
+
+  // Reads the word and both DROPPED bits at 10 MHz after an attempt, then
+  // clears both bits and sees them clear
+  task automatic read_outcome(input logic [15:0] address, output logic [63:0] word,
+                              output bit host_dropped, output bit seq_dropped);
+    logic [81:0] captured;
+    logic [63:0] cleared;
+    logic [7:0]  status;
+
+    tck_half = TCK_FAST;
+    u_jtag.align();
+    host_scan(1'b1, 1'b0, address, 64'h0, captured);
+    check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
+          "capture after the resets found PENDING or CORE_IN_RESET");
+    host_dropped = captured[HOST_DROPPED];
+    u_jtag.idle(HOST_GAP);
+    host_scan(1'b1, 1'b0, ADDR_STATUS, 64'h0, captured);
+    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
+          $sformatf("read-back of the word left PENDING %b, DROPPED %b", captured[HOST_PENDING],
+                    captured[HOST_DROPPED]));
+    word = captured[63:0];
+    u_jtag.idle(HOST_GAP);
+    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
+    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
+          $sformatf("read-back of STATUS left PENDING %b, DROPPED %b", captured[HOST_PENDING],
+                    captured[HOST_DROPPED]));
+    seq_dropped = captured[SEQ_DROPPED];
+
+    if (host_dropped) begin
+      tap_status(8'h02, status);
+    end
+    if (seq_dropped) begin
+      host_write(ADDR_COMMAND, CLEAR_ERRORS);
+    end
+    host_read(ADDR_STATUS, cleared);
+    check(!cleared[SEQ_DROPPED], "STATUS DROPPED still set after CLEAR_ERRORS");
   endtask
 
   // Polls STATUS until the crossing is out of reset and idle

@@ -12,14 +12,9 @@ module host_reset_tb;
   // Sequencer registers
   // ==========================================================================
 
-  localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
-  localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
   localparam logic [15:0] ADDR_LATENCY = 16'h0A05;
 
-  localparam logic [63:0] PROBE        = 64'h04;
-  localparam logic [63:0] CLEAR_ERRORS = 64'h10;
-
-  localparam int SEQ_DROPPED = 8;
+  localparam logic [63:0] PROBE = 64'h04;
 
   localparam logic [63:0] PROBE_LATENCY = 64'd4;
 
@@ -96,30 +91,8 @@ module host_reset_tb;
   endtask
 
   // ==========================================================================
-  // Host read
-  // ==========================================================================
-
-  task automatic host_read(input logic [15:0] address, output logic [63:0] data);
-    logic [81:0] captured;
-
-    host_scan(1'b1, 1'b0, address, 64'h0, captured);
-    expect_idle(captured, $sformatf("read of %h", address));
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
-    expect_idle(captured, $sformatf("result of the read of %h", address));
-    data = captured[63:0];
-  endtask
-
-  // ==========================================================================
   // Resets
   // ==========================================================================
-
-  // The controller sits in Test-Logic-Reset after TRST_N
-  task automatic resume_after_trst();
-    u_jtag.align();
-    u_jtag.move(1'b0);
-    ir_current = IR_IDCODE;
-  endtask
 
   // Launches one access and pulses RST_N for its minimum length, offset after
   // the TCK rise that ends Update-DR. With stop set, TCK stops at

@@ -9,17 +9,6 @@ module reset_trst_tb;
   `include "host_bench.svh"
 
   // ==========================================================================
-  // Sequencer registers
-  // ==========================================================================
-
-  localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
-  localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
-
-  localparam logic [63:0] CLEAR_ERRORS = 64'h10;
-
-  localparam int SEQ_DROPPED = 8;
-
-  // ==========================================================================
   // Timing
   // ==========================================================================
 
@@ -27,39 +16,11 @@ module reset_trst_tb;
   localparam realtime TRST_N_EARLY = 30.0ns;
   localparam int      SWEEP_POINTS = 48;
 
-  // A HOST scan from Run-Test/Idle launches on its last TCK rise
-  localparam int LAUNCH_RISE = HOST_LENGTH + 5;
-
   // ==========================================================================
   // TCK
   // ==========================================================================
 
-  // tck_stretch lengthens the next low half once, which moves the TCK rises
-  // against CLK
-  realtime tck_stretch = 0.0ns;
-
-  initial begin
-    TCK = 1'b0;
-    #(13.7ns);
-    forever begin
-      #(tck_half);
-      if (!TCK && (tck_stretch > 0.0ns)) begin
-        #(tck_stretch);
-        tck_stretch = 0.0ns;
-      end
-      TCK = ~TCK;
-    end
-  end
-
-  // Rise that ends the last Update-DR
-  realtime launch_time  = 0.0ns;
-  realtime launch_phase = 0.0ns;
-
-  always @(u_jtag.update_entered) begin
-    @(posedge TCK);
-    launch_time  = $realtime;
-    launch_phase = launch_time - last_clk_rise;
-  end
+  `include "free_tck.svh"
 
   // ==========================================================================
   // Tallies
@@ -69,28 +30,6 @@ module reset_trst_tb;
   int launched_before = 0;
   int dropped_status  = 0;
   int dropped_host    = 0;
-
-  // ==========================================================================
-  // Host access
-  // ==========================================================================
-
-  task automatic host_read(input logic [15:0] address, output logic [63:0] data);
-    logic [81:0] captured;
-
-    host_scan(1'b1, 1'b0, address, 64'h0, captured);
-    expect_idle(captured, $sformatf("read of %h", address));
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
-    expect_idle(captured, $sformatf("result of the read of %h", address));
-    data = captured[63:0];
-  endtask
-
-  // The controller sits in Test-Logic-Reset after TRST_N
-  task automatic resume_after_trst();
-    u_jtag.align();
-    u_jtag.move(1'b0);
-    ir_current = IR_IDCODE;
-  endtask
 
   // ==========================================================================
   // Attempt
@@ -138,9 +77,6 @@ module reset_trst_tb;
                          input realtime trst_begin, input realtime trst_length,
                          input int rises_planned);
     logic [63:0] seen;
-    logic [63:0] seq_status;
-    logic [63:0] cleared;
-    logic [81:0] captured;
     logic [7:0]  status;
     realtime     launched;
     realtime     phase;
@@ -173,36 +109,7 @@ module reset_trst_tb;
     resume_after_trst();
     settle(status);
 
-    // Outcome at 10 MHz
-    tck_half = TCK_FAST;
-    u_jtag.align();
-    host_scan(1'b1, 1'b0, address, 64'h0, captured);
-    check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
-          "capture after the resets found PENDING or CORE_IN_RESET");
-    host_dropped = captured[HOST_DROPPED];
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b1, 1'b0, ADDR_STATUS, 64'h0, captured);
-    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
-          $sformatf("read-back of the word left PENDING %b, DROPPED %b", captured[HOST_PENDING],
-                    captured[HOST_DROPPED]));
-    seen = captured[63:0];
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
-    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
-          $sformatf("read-back of STATUS left PENDING %b, DROPPED %b", captured[HOST_PENDING],
-                    captured[HOST_DROPPED]));
-    seq_status  = captured[63:0];
-    seq_dropped = seq_status[SEQ_DROPPED];
-
-    // Both flags cleared and seen clear before the next attempt
-    if (host_dropped) begin
-      tap_status(8'h02, status);
-    end
-    if (seq_dropped) begin
-      host_write(ADDR_COMMAND, CLEAR_ERRORS);
-    end
-    host_read(ADDR_STATUS, cleared);
-    check(!cleared[SEQ_DROPPED], "STATUS DROPPED still set after CLEAR_ERRORS");
+    read_outcome(address, seen, host_dropped, seq_dropped);
 
     check(seen == old_value || seen == new_value,
           $sformatf("word %h reads %h, neither old %h nor new %h", address, seen, old_value,

@@ -15,39 +15,11 @@ module short_reset_tb;
   localparam logic [15:0] ADDRESS     = 16'h0692;
   localparam realtime     EDGE_MARGIN = 2.0ns;
 
-  // A HOST scan from Run-Test/Idle launches on its last TCK rise
-  localparam int LAUNCH_RISE = HOST_LENGTH + 5;
-
   // ==========================================================================
   // TCK
   // ==========================================================================
 
-  // tck_stretch lengthens the next low half once, which moves the TCK rises
-  // against CLK
-  realtime tck_stretch = 0.0ns;
-
-  initial begin
-    TCK = 1'b0;
-    #(13.7ns);
-    forever begin
-      #(tck_half);
-      if (!TCK && (tck_stretch > 0.0ns)) begin
-        #(tck_stretch);
-        tck_stretch = 0.0ns;
-      end
-      TCK = ~TCK;
-    end
-  end
-
-  // Rise that ends the last Update-DR
-  realtime launch_time  = 0.0ns;
-  realtime launch_phase = 0.0ns;
-
-  always @(u_jtag.update_entered) begin
-    @(posedge TCK);
-    launch_time  = $realtime;
-    launch_phase = launch_time - last_clk_rise;
-  end
+  `include "free_tck.svh"
 
   // TCK rises held by each pulse
   int held [3] = '{0, 0, 0};

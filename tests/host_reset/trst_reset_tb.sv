@@ -8,63 +8,34 @@ module trst_reset_tb;
 
   `include "host_bench.svh"
 
-  localparam logic [15:0] ADDR_COMMAND = 16'h0A00;
-  localparam logic [15:0] ADDR_STATUS  = 16'h0A02;
-  localparam logic [63:0] CLEAR_ERRORS = 64'h10;
-  localparam int SEQ_DROPPED = 8;
+  // ==========================================================================
+  // Timing
+  // ==========================================================================
 
-  localparam realtime EDGE_MARGIN  = 2.0ns;
-  localparam int      ATTEMPTS     = 40;
-  localparam int      LAUNCH_RISE  = HOST_LENGTH + 5;
+  localparam realtime EDGE_MARGIN = 2.0ns;
+  localparam int      ATTEMPTS    = 40;
 
+  // +order=rst_first gives the order of case h, for comparison
   string order = "trst_first";
 
-  // TCK with a one-off stretch of the low half
-  realtime tck_stretch = 0.0ns;
+  // ==========================================================================
+  // TCK
+  // ==========================================================================
 
-  initial begin
-    TCK = 1'b0;
-    #(13.7ns);
-    forever begin
-      #(tck_half);
-      if (!TCK && (tck_stretch > 0.0ns)) begin
-        #(tck_stretch);
-        tck_stretch = 0.0ns;
-      end
-      TCK = ~TCK;
-    end
-  end
+  `include "free_tck.svh"
 
-  realtime launch_time  = 0.0ns;
-  realtime launch_phase = 0.0ns;
-
-  always @(u_jtag.update_entered) begin
-    @(posedge TCK);
-    launch_time  = $realtime;
-    launch_phase = launch_time - last_clk_rise;
-  end
+  // ==========================================================================
+  // Tallies
+  // ==========================================================================
 
   int dropped_status = 0;
   int dropped_host   = 0;
   int lost_count     = 0;
   int written_count  = 0;
 
-  task automatic host_read(input logic [15:0] address, output logic [63:0] data);
-    logic [81:0] captured;
-
-    host_scan(1'b1, 1'b0, address, 64'h0, captured);
-    expect_idle(captured, $sformatf("read of %h", address));
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
-    expect_idle(captured, $sformatf("result of the read of %h", address));
-    data = captured[63:0];
-  endtask
-
-  task automatic resume_after_trst();
-    u_jtag.align();
-    u_jtag.move(1'b0);
-    ir_current = IR_IDCODE;
-  endtask
+  // ==========================================================================
+  // Attempt
+  // ==========================================================================
 
   // first_begin, first_length: first pulse; gap; second_length. The first
   // pulse is TRST_N for trst_first, RST_N otherwise.
@@ -120,9 +91,6 @@ module trst_reset_tb;
                          input realtime first_begin, input realtime first_length,
                          input realtime gap, input realtime second_length);
     logic [63:0] seen;
-    logic [63:0] seq_status;
-    logic [63:0] cleared;
-    logic [81:0] captured;
     logic [7:0]  status;
     realtime     end_offset;
     int          rises;
@@ -143,32 +111,7 @@ module trst_reset_tb;
     resume_after_trst();
     settle(status);
 
-    tck_half = TCK_FAST;
-    u_jtag.align();
-    host_scan(1'b1, 1'b0, address, 64'h0, captured);
-    check(!captured[HOST_PENDING] && !captured[HOST_CORE_IN_RESET],
-          "capture after the resets found PENDING or CORE_IN_RESET");
-    host_dropped = captured[HOST_DROPPED];
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b1, 1'b0, ADDR_STATUS, 64'h0, captured);
-    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
-          "read-back of the word changed PENDING or DROPPED");
-    seen = captured[63:0];
-    u_jtag.idle(HOST_GAP);
-    host_scan(1'b0, 1'b0, 16'h0, 64'h0, captured);
-    check(!captured[HOST_PENDING] && (captured[HOST_DROPPED] == host_dropped),
-          "read-back of STATUS changed PENDING or DROPPED");
-    seq_status  = captured[63:0];
-    seq_dropped = seq_status[SEQ_DROPPED];
-
-    if (host_dropped) begin
-      tap_status(8'h02, status);
-    end
-    if (seq_dropped) begin
-      host_write(ADDR_COMMAND, CLEAR_ERRORS);
-    end
-    host_read(ADDR_STATUS, cleared);
-    check(!cleared[SEQ_DROPPED], "STATUS DROPPED still set after CLEAR_ERRORS");
+    read_outcome(address, seen, host_dropped, seq_dropped);
 
     check(seen == old_value || seen == new_value,
           $sformatf("word %h reads %h, neither old nor new", address, seen));

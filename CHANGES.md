@@ -54,6 +54,18 @@ layout of the chip. The channel is unchanged.
 - The chip was laid out again (S29, with its last stage again in S31).
   S31 is SIGNOFF OPEN on the two standing rows alone, with setup
   +0.275 ns, hold +0.032 ns and 22.73 mW (run 014).
+- A HOST access whose request was high when a short RST_N ended, followed by
+  TRST_N before the tck half's reset entry, was lost with neither DROPPED
+  bit set (erratum E8), since TRST_N cancels that entry. The clk half now
+  sets status DROPPED for every request that it sees with TRST_N in its
+  reset exit state (82f34e2). tests/host_reset case h covers it, with the
+  fault host_reset_exit_trst_flag in signoff/chip.toml.
+- Erratum E9 is open: TRST_N within about two CLK periods of a launch,
+  followed by a separate RST_N, loses the access with no flag, because
+  RST_N clears the status DROPPED that TRST_N set. tests/host_reset case i
+  shows it and runs only when named.
+- The chip's global route is resistance-aware (55ec690), which keeps the
+  sclk tree's long branch nets round the channel stacks on the upper layers.
 
 ## 1.4
 
