@@ -152,7 +152,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/clock_report.tcl | clock latency at ports, channels and SRAMs, every SRAM on its output registers' branch and never behind a gate, every clock gate with its registers, skew and enable slack, no gate in series |
 | tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
 | tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
-| tests/host_reset/host_reset_test.sh | errata E1 and E7: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, and a write launched just after a short RST_N carried out or flagged but not both (case g); tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists) |
+| tests/host_reset/host_reset_test.sh | errata E1, E7 and E8: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, a write launched just after a short RST_N carried out or flagged but not both (case g), and a write met by a short RST_N and then TRST_N carried out or flagged (case h); tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists). Case i, TRST_N and then a separate RST_N, is erratum E9's known miss: it fails and runs only when named (`HOST_RESET_CASES=i`) |
 | scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
 | tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
 | scripts/stage_checksums.py | stage outputs of two builds compared by checksum |
@@ -204,6 +204,13 @@ The two standing misses, TDO pad load and routing layers, stand in
   stage's test steps.
   The last check in each mode after the last step is the final database's
   own extraction, not a further repair.
+- **Erratum E9 (case i fails):** a HOST access met by TRST_N within about
+  two CLK periods of its launch and then by a separate RST_N is lost with
+  neither DROPPED bit set, because RST_N clears the status DROPPED that
+  TRST_N set, and a TRST_N after RST_N's reset entry clears DROPPED of HOST
+  in the same way. Case i of tests/host_reset loses 24, 22 and 23 of 40
+  writes at seeds 1 to 3. It is left out of `make ci` and `make signoff`
+  and runs when named. The integration notes give the workaround.
 - **Host reset coverage:** a read cut by TRST_N alone returns RDATA 0 with
   no flag, as interface section 7 states, and no case holds it. On the fixed
   RTL no read of cases d and e is carried out, so the own-word check has
@@ -211,7 +218,9 @@ The two standing misses, TDO pad load and routing layers, stand in
   up to 4 MHz and RST_N edges at least 2 ns from a TCK rise, and it accepts
   an access carried out with DROPPED 0 as well as one dropped and flagged,
   where specification section 3.4 asks for the second; no attempt takes the
-  first outcome on the current RTL.
+  first outcome on the current RTL. Case h launches snapshot writes alone,
+  with the core idle, no RST_N holding two TCK rises and no TRST_N at or
+  after the tck half's reset entry.
 - **TDO pending row:** sign-off's capacitance items each hold every pin of
   a mode and corner, so the TDO row covers whole items.
   scripts/pending_capacitance.py, a step of `make signoff`, fails on any
