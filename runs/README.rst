@@ -483,6 +483,15 @@ folder.
      - 4 global
      - 0 (deck)
      - 436,091
+   * - S35
+     - chip
+     - 1.5 with E8's mend, sign-off
+     - +0.062
+     - 0.000
+     - +0.031 fast
+     - 91 global
+     - 0 (deck)
+     - 434,859
 
 Records:
 
@@ -514,6 +523,9 @@ Records:
   its last stage and the host reset cases on more inputs.
 * 014-release-1.5-layout.rst: S29 to S32, the clk half's wait after RST_N,
   case g, the chip laid out again and its sign-off.
+* 015-release-1.5-trst.rst: S33 to S35, erratum E8 in the clk half's reset
+  exit state, cases h and i, erratum E9, the resistance-aware global route
+  and the chip laid out again from an empty build.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -546,8 +558,12 @@ c5efa3a from the last stage on, with make signoff; S30 is the channel's
 part of that make signoff, equal to S27, and has no row. T15 ran the last
 stage of a0bd191 on a copy of S29's rounds database. S31 is S29's last
 stage again at f50b3b8 in the same build, with make signoff at e368401,
-and S32 the channel's part of it, equal to S27, with no row. From R2
-on,
+and S32 the channel's part of it, equal to S27, with no row. S33 placed
+and routed the chip of 82f34e2 on a machine that was shut down in its last
+stage; its build and logs were lost, and it has no row. S34 and S35 ran
+``make signoff`` at ae1fa5e from an empty build in a fresh clone on a new
+machine; S34, the channel, has release 1.4's stage checksums (equal to S21)
+and no row. From R2 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
 
@@ -555,6 +571,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31) and channel_final.png (S21)
+report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31), chip_final_s35.png (S35) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

@@ -29,19 +29,19 @@ channel_eco,timed_endpoints,10362
 channel_eco,wire_length_um,428624
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,428761
+chip,cell_area_um2,434859
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
-chip,excepted_endpoints,18814
+chip,excepted_endpoints,19246
 chip,exceptions,29
-chip,hold_slack_ns,0.02683
+chip,hold_slack_ns,0.030804
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,22.6494
-chip,setup_slack_ns,0.08196
-chip,synth_cells,13776
-chip,timed_endpoints,31252
-chip,wire_length_um,2.89743e+06
+chip,power_mw,22.5339
+chip,setup_slack_ns,0.061533
+chip,synth_cells,13965
+chip,timed_endpoints,31478
+chip,wire_length_um,2.8539e+06
 chip_eco,bench_pass_cycles,9360
 chip_eco,bench_read_latency_cycles,4
 chip_eco,cell_area_um2,416218

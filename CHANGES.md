@@ -4,8 +4,8 @@ Each release is named by its commit. The repository carries no tags.
 
 ## 1.5 (in progress)
 
-Release 1.5 mends two ways in which a reset lost a host access without a
-flag, errata E1 and E7, in the RTL of the host crossing's tck half, on a new
+Release 1.5 mends three ways in which a reset lost a host access without a
+flag, errata E1, E7 and E8, in the RTL of the host crossing, on a new
 layout of the chip. The channel is unchanged.
 
 - Erratum E7: the tck half sampled the RST_N pad on TCK rises, so a RST_N
@@ -50,10 +50,12 @@ layout of the chip. The channel is unchanged.
   slew or load limit beside the channel's pin (a0bd191). The slow stage
   search takes its paths' pins before it reads any property (42183f1,
   8551eb0).
-- views/chip/obb_chip_func.sdc is the release view of S29.
-- The chip was laid out again (S29, with its last stage again in S31).
-  S31 is SIGNOFF OPEN on the two standing rows alone, with setup
-  +0.275 ns, hold +0.032 ns and 22.73 mW (run 014).
+- views/chip/obb_chip_func.sdc is the release view of S35, with the names of
+  its netlist (7b396de).
+- The chip was laid out again for E8 from an empty build (S35, run 015),
+  and the channel again beside it (S34), with release 1.4's stage
+  checksums. S35 is SIGNOFF OPEN on the two standing rows alone, with setup
+  +0.062 ns, hold +0.031 ns and 22.53 mW; S34 is SIGNOFF PASS (run 015).
 - A HOST access whose request was high when a short RST_N ended, followed by
   TRST_N before the tck half's reset entry, was lost with neither DROPPED
   bit set (erratum E8), since TRST_N cancels that entry. The clk half now
