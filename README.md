@@ -33,17 +33,20 @@ as 1.2 and 1.3 are.
 
 Release 1.5 mends errata E1 and E7, two ways in which a reset lost a host
 access without a flag, in the RTL of the host crossing's tck half (commit
-fc1c95f, record runs/013-release-1.5.rst), an access launched just after
-a short RST_N, which was carried out and also flagged, in its clk half
-(commit e9c328d, record runs/014-release-1.5-layout.rst), and erratum E8, a
-request that the clk half holds in its reset exit state when TRST_N comes,
-lost with neither DROPPED bit set (commit 82f34e2, record
+fc1c95f, record runs/013-release-1.5.rst), an access launched just after a
+short RST_N, which was carried out and also flagged, in its clk half (commit
+e9c328d, record runs/014-release-1.5-layout.rst), and erratum E8, a request
+that the clk half holds in its reset exit state when TRST_N comes, lost with
+neither DROPPED bit set (commit 82f34e2, record
 runs/015-release-1.5-trst.rst). The RTL, tests and documents of this tree
 are 1.5's. Its channel is 1.4's: S34, built again from an empty build at
-ae1fa5e, has release 1.4's stage checksums and passes sign-off again (**SIGNOFF PASS**, 28 passed). Its chip was laid out
-again for E8 from an empty build (S35), and S35's `make signoff` at ae1fa5e
-gives the chip SIGNOFF OPEN, open only on its two standing rows, as 1.2 to
-1.4 are: setup +0.062 ns, hold +0.031 ns, clock slew 88.8 ps, 22.53 mW. The figures below are release 1.4's.
+ae1fa5e, has release 1.4's stage checksums and passes sign-off again
+(**SIGNOFF PASS**, 28 passed). Its chip was laid out again for E8 from an
+empty build (S35), and S35's `make signoff` (layout at ae1fa5e, checks at
+7b396de, which adds the chip's SDC views) gives the chip SIGNOFF OPEN, open
+only on its two standing rows, as 1.2 to 1.4 are: setup +0.062 ns, hold
++0.031 ns, clock slew 88.8 ps, 22.53 mW. The figures below are release
+1.4's.
 
 | release | level | verdict | open |
 |---|---|---|---|
