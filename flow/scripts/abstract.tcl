@@ -142,7 +142,14 @@ if { $::env(CORNER) eq "slow" } {
   }
   puts "abstract: $band_count routed shapes in the pin bands kept as obstructions"
 
-  # Obstructions clipped
+  # Obstructions over the whole outline
+  # The tool's obstruction is the bloated box of the routed shapes, which
+  # left a strip of 4.5 um open along the top edge and 1.8 um along the west
+  # edge on every layer. The chip routed through them beside the channel's
+  # own fill, 2 um inside the outline, and broke the fill spacing rules
+  # (M2Fil.c to TM1Fil.c, 0.42 and 3 um) in release 1.5's GDS. Each
+  # occupied layer's obstruction is therefore the outline, less the bands of
+  # that layer's edge pins.
   set output {}
   set in_obs 0
   foreach line $lines {
@@ -151,18 +158,13 @@ if { $::env(CORNER) eq "slow" } {
     }
     if { [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
       lappend output $line
+      if { $in_obs } {
+        set bounds [expr { [dict exists $limits $layer] ? [dict get $limits $layer] : [list 0.0 0.0 $width $height] }]
+        lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$bounds]
+      }
       continue
     }
-    if { $in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x1 y1 x2 y2] } {
-      set bounds [expr { [dict exists $limits $layer] ? [dict get $limits $layer] : [list 0.0 0.0 $width $height] }]
-      lassign $bounds left bottom right upper
-      set x1 [expr { max($x1, $left) }]
-      set y1 [expr { max($y1, $bottom) }]
-      set x2 [expr { min($x2, $right) }]
-      set y2 [expr { min($y2, $upper) }]
-      if { $x2 > $x1 && $y2 > $y1 } {
-        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
-      }
+    if { $in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line] } {
       continue
     }
     if { $in_obs && [regexp {^\s*END\s*$} $line] } {

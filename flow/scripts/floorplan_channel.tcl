@@ -45,6 +45,9 @@ make_tracks TopMetal2
 # Pins on the centre-facing edge
 # Every signal pin is on the east edge, which faces the crossbar centre for a
 # block in R0 and, mirrored about the Y axis, for one east of the centre.
+# test_mode is among them: release 1.5 left it unconstrained, and the pin
+# placer put it on the south edge, where in the upper blocks it faces the
+# lower ones.
 set edge_low $margin_y
 set edge_span $core_height
 proc edge_region { low high } {
@@ -56,7 +59,7 @@ set_io_pin_constraint -pin_names [get_ports cfg_*] -region [edge_region 0.82 0.9
 set_io_pin_constraint -pin_names [get_ports rep_*] -region [edge_region 0.52 0.80]
 set_io_pin_constraint -pin_names [get_ports prof_*] -region [edge_region 0.32 0.48]
 set_io_pin_constraint -pin_names [get_ports res_*] -region [edge_region 0.12 0.30]
-set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}] -region [edge_region 0.02 0.10]
+set_io_pin_constraint -pin_names [get_ports {scan_* rst_n test_mode}] -region [edge_region 0.02 0.10]
 place_pin -pin_name clk -layer Metal3 -pin_size {1.0 0.3} \
   -location [list $die_width [expr { $margin_y + round($core_height / 2 / 0.42) * 0.42 }]]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1
