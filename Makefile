@@ -126,7 +126,7 @@ STAMP_route     := flow/scripts/common.tcl flow/scripts/route.tcl
 STAMP_image     := flow/scripts/image.tcl flow/scripts/image.py
 STAMP_cts       := flow/scripts/common.tcl flow/scripts/cts.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_sinks.tcl
 STAMP_hold      := flow/scripts/common.tcl flow/scripts/test_repair.tcl $(SDC_FILE)
-STAMP_droute    := flow/scripts/common.tcl flow/scripts/droute.tcl
+STAMP_droute    := flow/scripts/common.tcl flow/scripts/droute.tcl flow/scripts/pin_diodes.tcl
 STAMP_eco       := flow/scripts/common.tcl flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
 STAMP_fix       := flow/scripts/common.tcl flow/scripts/eco_fix.tcl flow/scripts/eco.tcl
 STREAM_SCRIPT   ?= flow/scripts/stream.py
@@ -146,7 +146,7 @@ SETTINGS_cts       := CTS_BUFFERS CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SI
                       SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS WIRE_MODEL
 SETTINGS_hold      := SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS WIRE_MODEL
 SETTINGS_droute    := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL GROUTE_REPAIR GROUTE_ARGS \
-                      SETUP_MARGIN HOLD_MARGIN
+                      SETUP_MARGIN HOLD_MARGIN PIN_DIODE_MASTERS PIN_DIODE_DRIVERS
 SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN WIRE_MODEL ECO_ROUNDS \
                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW
 SETTINGS_fix       := ROUTING_LAYERS FILL_CELLS GROUTE_ARGS ANTENNA_ITERATIONS ANTENNA_MARGIN ECO_FANOUT_BUFFER ECO_BLOCK_HOLD_MARGIN ECO_BLOCK_HOLD_CELL \

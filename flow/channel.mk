@@ -93,6 +93,9 @@ export HOLD_MARGIN         := 0.08
 # ----------------------------------------------------------------------------
 # Decap cells go wherever four sites or more are free, plain fill elsewhere.
 export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# The channel holds no macro: its inputs are judged with its gates at the chip.
+export PIN_DIODE_MASTERS   :=
+export PIN_DIODE_DRIVERS   :=
 export ANTENNA_ITERATIONS  := 5
 export ANTENNA_MARGIN      := 20
 export GROUTE_ARGS         := 

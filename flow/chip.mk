@@ -162,6 +162,14 @@ export HOLD_MARGIN         := 0.08
 # ----------------------------------------------------------------------------
 # Decap cells go wherever four sites or more are free, plain fill elsewhere.
 export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# Antenna diodes ahead of the first route (pin_diodes.tcl): beside every
+# signal input of the channel blocks and the SRAMs, and beside every gate
+# that a channel output drives. check_antennas sees of these blocks only
+# what their LEFs state, and measured on the GDS of release 1.5, with the
+# blocks' own gates and metal, 39 nets into them broke the kit's limit of
+# 200, up to 494 on Metal4.
+export PIN_DIODE_MASTERS   := obb_channel RM_IHPSG13_*
+export PIN_DIODE_DRIVERS   := obb_channel
 # In run S2 antenna repair stopped on global-route congestion (GRT-0232).
 # With the wider gap and the column's capacity it repairs at global route.
 export ANTENNA_ITERATIONS  := 3

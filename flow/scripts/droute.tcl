@@ -16,6 +16,23 @@ file mkdir $reports
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 routing_adjustments
 
+# Antenna diodes at the pins of macros and hardened blocks, ahead of the
+# first route (pin_diodes.tcl)
+if { $::env(PIN_DIODE_MASTERS) ne "" || $::env(PIN_DIODE_DRIVERS) ne "" } {
+  source $::env(FLOW_SCRIPTS)/pin_diodes.tcl
+  pin_diodes sg13g2_antennanp
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  # Each diode is a load, and a net at the fanout limit of 8 goes over it:
+  # on release 1.5's placement 13 drivers did, up to a fanout of 16.
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement -verbose
+  report_check_types -max_fanout -violators
+}
+
 # Global route
 global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt {*}$::env(GROUTE_ARGS)
 estimate_parasitics -global_routing
