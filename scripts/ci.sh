@@ -73,6 +73,7 @@ step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 step decap-cap     "$PYTHON_EXE" scripts/decap_cap.py --out build/ci/decap_cells.txt
 step decap-table   diff <(grep -v '^#' doc/decap_cells.txt) <(grep -v '^#' build/ci/decap_cells.txt)
 step decap-cap-bad tests/cases/decap_cap_bad.sh
+step antenna-gds-bad tests/cases/antenna_gds_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

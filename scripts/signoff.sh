@@ -53,6 +53,10 @@ step pending-capacitance python3 scripts/pending_capacitance.py build/signoff/ch
 # Own checks on the final layouts
 # ============================================================================
 
+# Antenna ratios on each GDS, with the gates and metal inside the macros and
+# the channel blocks, which sign-off's antenna check does not see
+step antenna-channel env ANTENNA_THREADS=4 scripts/antenna_gds.sh build/channel/6_final.gds obb_channel build/antenna/channel
+step antenna-chip    env ANTENNA_THREADS=8 scripts/antenna_gds.sh build/chip/6_final.gds obb_chip build/antenna/chip
 step floorplan env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
 step scan-shift env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
@@ -102,6 +106,7 @@ step power-breakdown-bad tests/cases/power_breakdown_bad.sh
 step stage-checksums-bad tests/cases/stage_checksums_bad.sh
 step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 step gating-bad   tests/gating/prove_bad.sh
+step antenna-gds-bad tests/cases/antenna_gds_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then
