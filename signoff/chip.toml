@@ -302,3 +302,13 @@ reason = "each of these registers runs on a clock gate that opens exactly when a
 module = "obb_seq"
 text   = ["end else if (host_write && (seq_host_addr == ADDR_PROBE_ADDR)) begin", "end else if (pass_active) begin", "if (pass_end) begin", "end else if (rep_req) begin", "end else if (probe_active) begin", "if (seq_host_req) begin"]
 reason = "each of these registers runs on a clock gate that opens exactly when a condition of its if chain holds, so the arm that would hold it never gets a clock edge"
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules run on the chip too, as at a release. Without them
+# the chip's run leaves out the fill spacing rules (M2Fil.c to TM1Fil.c),
+# which release 1.5's GDS broke. They add about an hour to the run.
+[decks]
+extra_rules = true
