@@ -27,6 +27,9 @@ fail() { echo "FAIL antenna-gds: $*"; exit 1; }
 [ -f "$gds" ] || fail "no layout $gds"
 command -v klayout >/dev/null || fail "klayout is not on PATH"
 mkdir -p "$out"
+# The deck writes its report relative to the layout's folder: absolute paths
+out=$(cd "$out" && pwd)
+gds=$(realpath "$gds")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log"
 
 # The deck's three edits, each checked for its effect
@@ -49,6 +52,11 @@ if ! klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$out/
     fail "klayout stopped (log $out/antenna.log)"
 fi
 echo "antenna-gds: deck ran in $(( $(date +%s) - start )) s"
+# klayout exits 0 when the deck fails to write its report
+if grep -q "^ERROR" "$out/antenna.log"; then
+    grep "^ERROR" "$out/antenna.log" | head -n 5
+    fail "the deck reported an error (log $out/antenna.log)"
+fi
 
 python3 - "$out/antenna.lyrdb" "$out/antenna_markers.txt" <<'PY'
 import re
