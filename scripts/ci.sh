@@ -74,6 +74,7 @@ step decap-cap     "$PYTHON_EXE" scripts/decap_cap.py --out build/ci/decap_cells
 step decap-table   diff <(grep -v '^#' doc/decap_cells.txt) <(grep -v '^#' build/ci/decap_cells.txt)
 step decap-cap-bad tests/cases/decap_cap_bad.sh
 step antenna-gds-bad tests/cases/antenna_gds_bad.sh
+step edge-drc-bad tests/cases/edge_drc_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

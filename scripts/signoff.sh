@@ -57,6 +57,9 @@ step pending-capacitance python3 scripts/pending_capacitance.py build/signoff/ch
 # the channel blocks, which sign-off's antenna check does not see
 step antenna-channel env ANTENNA_THREADS=4 scripts/antenna_gds.sh build/channel/6_final.gds obb_channel build/antenna/channel
 step antenna-chip    env ANTENNA_THREADS=8 scripts/antenna_gds.sh build/chip/6_final.gds obb_chip build/antenna/chip
+# The kit's fill spacing rules across each block's outline, which sign-off's
+# DRC, taking the channel out as a black box, does not see
+step edge-drc "$PYTHON_EXE" scripts/edge_drc.py build/chip/6_final.gds obb_chip build/edge_drc/chip
 step floorplan env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
 step scan-shift env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
@@ -107,6 +110,7 @@ step stage-checksums-bad tests/cases/stage_checksums_bad.sh
 step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 step gating-bad   tests/gating/prove_bad.sh
 step antenna-gds-bad tests/cases/antenna_gds_bad.sh
+step edge-drc-bad tests/cases/edge_drc_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

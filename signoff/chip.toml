@@ -66,6 +66,9 @@ name = "obb_channel"
 lef  = "$channel/views/obb_channel.lef"
 gds  = "$channel/6_final.gds"
 lib  = { slow = "$channel/views/obb_channel_slow.lib", typical = "$channel/views/obb_channel_typ.lib", fast = "$channel/views/obb_channel_fast.lib" }
+# The channel's whole sign-off run on the same GDS, which make signoff runs
+# first; S37's first chip run found an earlier channel run without it.
+report = "build/signoff/channel-full/report.json"
 
 # ============================================================================
 # Ports
