@@ -492,6 +492,24 @@ folder.
      - 91 global
      - 0 (deck)
      - 434,859
+   * - S36
+     - channel
+     - 1.6, sign-off
+     - +0.116
+     - 0.000
+     - +0.058 fast
+     - 0 global
+     - 0 (deck)
+     - 168,153
+   * - S37
+     - chip
+     - 1.6, sign-off
+     - +0.421
+     - 0.000
+     - +0.039 fast
+     - 46 global
+     - 0 (deck)
+     - 438,286
 
 Records:
 
@@ -526,6 +544,9 @@ Records:
 * 015-release-1.5-trst.rst: S33 to S35, erratum E8 in the clk half's reset
   exit state, cases h and i, erratum E9, the resistance-aware global route
   and the chip laid out again from an empty build.
+* 016-release-1.6-fill-antenna.rst: S36 and S37, the channel's abstract over
+  its whole outline, antenna diodes at the blocks' and SRAMs' pins, the
+  kit's extra rules at the chip, and the GDS checks antenna_gds and edge_drc.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -563,7 +584,10 @@ and routed the chip of 82f34e2 on a machine that was shut down in its last
 stage; its build and logs were lost, and it has no row. S34 and S35 ran
 ``make signoff`` at ae1fa5e from an empty build in a fresh clone on a new
 machine; S34, the channel, has release 1.4's stage checksums (equal to S21)
-and no row. From R2 on,
+and no row. S36 and S37 ran in the working build of a new machine, the
+channel from its floorplan and the chip from synthesis, after release 1.5's
+channel had been built there again from an empty build with release 1.4's
+checksums. From R2 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
 
@@ -571,6 +595,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31), chip_final_s35.png (S35) and channel_final.png (S21)
+report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31), chip_final_s35.png (S35), chip_final_s37.png (S37) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

@@ -8,11 +8,11 @@ channel,excepted_endpoints,0
 channel,exceptions,6
 channel,hold_slack_ns,0.058293
 channel,period_ns,7.142
-channel,power_mw,3.45182
-channel,setup_slack_ns,0.100642
+channel,power_mw,3.45181
+channel,setup_slack_ns,0.115524
 channel,synth_cells,8513
 channel,timed_endpoints,10362
-channel,wire_length_um,433947
+channel,wire_length_um,433949
 channel_eco,bench_pass_cycles,9360
 channel_eco,bench_read_latency_cycles,4
 channel_eco,cell_area_um2,168130
@@ -29,19 +29,19 @@ channel_eco,timed_endpoints,10362
 channel_eco,wire_length_um,428624
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,434859
+chip,cell_area_um2,438286
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
-chip,excepted_endpoints,19246
+chip,excepted_endpoints,18954
 chip,exceptions,29
-chip,hold_slack_ns,0.030804
+chip,hold_slack_ns,0.038992
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,22.5339
-chip,setup_slack_ns,0.061533
+chip,power_mw,22.63
+chip,setup_slack_ns,0.4206
 chip,synth_cells,13965
-chip,timed_endpoints,31478
-chip,wire_length_um,2.8539e+06
+chip,timed_endpoints,31334
+chip,wire_length_um,2.86781e+06
 chip_eco,bench_pass_cycles,9360
 chip_eco,bench_read_latency_cycles,4
 chip_eco,cell_area_um2,416218

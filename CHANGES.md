@@ -2,6 +2,42 @@
 
 Each release is named by its commit. The repository carries no tags.
 
+## 1.6 (in progress)
+
+Release 1.6 mends two faults of release 1.5's chip GDS that sign-off did
+not show: fill too close to routed metal along the channel blocks' edges,
+and antenna ratios over the kit's limit on nets into the channel blocks
+and the SRAMs. The RTL is 1.5's.
+
+- The channel's abstract LEF now obstructs the whole outline on every
+  occupied layer, less each layer's pin band. Its obstruction was the
+  bloated box of the routed shapes, which left a strip of 4.5 um open along
+  the top edge and 1.8 um along the west edge, and the chip routed there
+  beside the channel's fill (M2Fil.c to TM1Fil.c).
+- test_mode, the one channel pin the pin placer put on the south edge,
+  where the upper blocks face the lower ones, is on the east edge with the
+  other scan pins.
+- The chip's sign-off runs the kit's extra rules too (signoff/chip.toml,
+  [decks] extra_rules), which hold the fill spacing rules.
+- The chip's detailed route stage first puts an antenna diode beside every
+  signal input of the channel blocks and the SRAMs, and beside every gate
+  that a channel output drives (flow/scripts/pin_diodes.tcl), then repairs
+  the fanout that the diodes add.
+- scripts/antenna_gds.sh runs a copy of the kit's antenna deck in which a
+  diode or driver counts only from the metal that joins it, on the GDS of
+  each level with the macros' and blocks' own gates and metal; make signoff
+  runs it, and tests/cases/antenna_gds_bad.sh is its failing case.
+- scripts/edge_drc.py runs the kit's filler tables on the metal and fill
+  within 6 um of each channel block's and SRAM's outline in the chip's GDS,
+  since sign-off's DRC takes the channel out as a black box; make signoff
+  runs it, and tests/cases/edge_drc_bad.sh is its failing case.
+- signoff/chip.toml names the channel's whole sign-off run by path.
+- The channel (S36) and the chip (S37) were laid out again (run 016). S36
+  is SIGNOFF PASS; S37 is SIGNOFF OPEN on the two standing rows alone, with
+  the kit's extra rules clean, setup +0.572 ns in func and +0.421 ns in
+  shift and capture, hold +0.039 ns and 22.63 mW, and neither GDS check
+  finds a marker.
+
 ## 1.5 (in progress)
 
 Release 1.5 mends three ways in which a reset lost a host access without a
