@@ -118,17 +118,20 @@ no marker.
 ------------------
 
 S37 ran from synthesis in the same build, twelve threads, on S36's views.
-The trials on release 1.5's 4_hold.odb had placed the same 1,435 diodes,
-all but the two on test_mode within 40 um of their pins, and with
-test_mode on the east edge none is far. In S37 the diode step placed 1,435
+The trials on release 1.5's 4_hold.odb had placed the same number of
+diodes, all but the two on test_mode within 40 um of their pins. In S37's
+routed database every diode lies within 48 um of its pin (Manhattan
+distance from the diode's centre to the pin's, the 10 um halo included):
+1,166 within 20 um, 267 from 20 to 40 um, and two, at bank 5's
+``A_ADDR[2]`` and ``A_ADDR[5]``, 41 and 48 um away. In S37 the diode step placed 1,435
 diodes: 612 beside channel inputs (153 a block), 691 beside SRAM inputs
 (75 a bank, 57 at the epoch SRAM and 34 at the profile SRAM) and 132
 beside gates that channel outputs drive; it left out 1,941 tie-driven pins
 and every clock pin. The script's count of clock pins reads 0, because
 the database gives the clock pins themselves (A_CLK, B_CLK, clk) the type
 CLOCK, and the script passes over pins of any type but SIGNAL before it
-counts; the list holds no clock net. repair_design then found 16 fanout violations and put in
-30 buffers on 20 nets. Its list is build/chip/reports/5_pin_diodes.txt.
+counts; the list holds no clock net. repair_design then found 16 fanout
+violations and put in 30 buffers on 20 nets. Its list is build/chip/reports/5_pin_diodes.txt.
 
 ================= ================= =================
 stage             S37               S35
