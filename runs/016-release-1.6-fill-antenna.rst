@@ -265,8 +265,9 @@ stage, and paths_chip_s37.txt its worst sign-off paths.
 
 ``.ci/run`` in a clean clone with an empty HOME passed 26 of 26 steps at
 41d90ee (2,021 s) and 27 of 27 at 0b3cee5 (1,597 s), which adds
-edge_drc_bad. The commits after 0b3cee5 change records, documents,
-runs/signoff.csv and pending text only.
+edge_drc_bad, and 27 of 27 at 541faf2 (1,408 s), which adds this record,
+the documents, runs/signoff.csv and pending text. The commits after
+0b3cee5 change those alone.
 
 6. Open
 =======
