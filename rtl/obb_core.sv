@@ -91,6 +91,7 @@ module obb_core (
   logic        seq_host_ack;
   logic [63:0] seq_host_rdata;
   logic        seq_drop_set;
+  logic        flag_clear_n;
 
   // Channel buses
   logic [N-1:0]        cfg_we;
@@ -233,6 +234,7 @@ module obb_core (
     .seq_host_ack   (seq_host_ack),
     .seq_host_rdata (seq_host_rdata),
     .seq_drop_set   (seq_drop_set),
+    .flag_clear_n   (flag_clear_n),
     .trig           (trig),
     .fe_en          (fe_en),
     .busy           (busy),
@@ -321,6 +323,7 @@ module obb_core (
     .seq_host_ack       (seq_host_ack),
     .seq_host_rdata     (seq_host_rdata),
     .seq_drop_set       (seq_drop_set),
+    .flag_clear_n       (flag_clear_n),
     .cfg_we             (cfg_we),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),

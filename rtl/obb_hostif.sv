@@ -56,6 +56,7 @@ module obb_hostif (
   input  logic        seq_host_ack,
   input  logic [63:0] seq_host_rdata,
   output logic        seq_drop_set,
+  output logic        flag_clear_n,
 
   output logic [obb_pkg::N_CHANNELS-1:0]        cfg_we,
   output logic [2:0]                            cfg_addr,
@@ -85,6 +86,7 @@ module obb_hostif (
     .dropped            (dropped),
     .core_in_reset      (core_in_reset),
     .core_running       (core_running),
+    .flag_clear_n       (flag_clear_n),
     .busy               (busy),
     .irq                (irq),
     .capture_active     (capture_active),

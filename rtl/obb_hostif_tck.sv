@@ -17,6 +17,7 @@ module obb_hostif_tck (
   output logic        dropped,
   output logic        core_in_reset,
   output logic        core_running,
+  output logic        flag_clear_n,
 
   input  logic        busy,
   input  logic        irq,
@@ -148,8 +149,13 @@ module obb_hostif_tck (
   end
 
   // Dropped flag
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // Only RST_N and TRST_N low together clear it, so a drop flagged at a reset
+  // entry of RST_N is still read after a later TRST_N alone. The same clear
+  // goes out for status DROPPED, which a later RST_N alone likewise keeps.
+  assign flag_clear_n = power_clear_n;
+
+  always_ff @(posedge tck or negedge power_clear_n) begin
+    if (!power_clear_n) begin
       dropped <= 1'b0;
     end else if (drop) begin
       dropped <= 1'b1;

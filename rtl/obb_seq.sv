@@ -13,6 +13,7 @@ module obb_seq (
   output logic        seq_host_ack,
   output logic [63:0] seq_host_rdata,
   input  logic        seq_drop_set,
+  input  logic        flag_clear_n,
   input  logic        trig,
   output logic        fe_en,
   output logic        busy,
@@ -170,7 +171,6 @@ module obb_seq (
       capture_done   <= 1'b0;
       pass_done      <= 1'b0;
       rejected       <= 1'b0;
-      dropped        <= 1'b0;
     end else begin
       capture_active <= capture_active_next;
       pass_active    <= pass_active_next;
@@ -178,7 +178,17 @@ module obb_seq (
       capture_done   <= capture_done_next;
       pass_done      <= pass_done_next;
       rejected       <= reject || (rejected && !clear_errors);
-      dropped        <= seq_drop_set || (dropped && !clear_errors);
+    end
+  end
+
+  // Status DROPPED flags a host access that the clk half dropped for TRST_N.
+  // Only RST_N and TRST_N low together clear it (flag_clear_n), so a RST_N
+  // alone that follows the drop leaves it for the host to read and clear.
+  always_ff @(posedge clk or negedge flag_clear_n) begin
+    if (!flag_clear_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= seq_drop_set || (dropped && !clear_errors);
     end
   end
 

@@ -63,6 +63,7 @@ step spare-list-bad env CHIP_ODB=build/chip/3_place.odb SPARE_LIST_BAD_WORK=buil
 step e3-test         tests/e3/e3_test.sh
 step e6-test         tests/e6/e6_test.sh
 step host-reset      tests/host_reset/host_reset_test.sh
+step host-reset-keep-bad tests/host_reset/keep_bad.sh
 step gating          tests/gating/prove.sh
 step gating-bad      tests/gating/prove_bad.sh
 step load-share      env LOAD_SHARE_OUTPUT=build/ci/load_share.txt tests/load_share/run.sh

@@ -109,6 +109,7 @@ step power-breakdown-bad tests/cases/power_breakdown_bad.sh
 step stage-checksums-bad tests/cases/stage_checksums_bad.sh
 step pending-capacitance-bad tests/cases/pending_capacitance_bad.sh
 step gating-bad   tests/gating/prove_bad.sh
+step host-reset-keep-bad tests/host_reset/keep_bad.sh
 step antenna-gds-bad tests/cases/antenna_gds_bad.sh
 step edge-drc-bad tests/cases/edge_drc_bad.sh
 

@@ -128,6 +128,13 @@ modes  = ["func"]
 reason = "the request level is cleared asynchronously only when RST_N and TRST_N are both low, as at power-up. TRST_N alone asserts core_in_reset, which lowers the request on the next TCK rise, so the clk half sees a request raised just before TRST_N together with its synchronized TRST_N"
 
 [[crossing]]
+scheme = "other"
+from   = ["RST_N", "TRST_N"]
+to     = ["u_core.u_hostif.u_tck_half.dropped*", "u_core.u_seq.dropped*"]
+modes  = ["func"]
+reason = "the two DROPPED flags are cleared asynchronously only when RST_N and TRST_N are both low, as at power-up, so that a drop flagged for one reset is kept through the other. Each clear is released while the flag's own domain is still in reset or has nothing to set: u_seq.dropped's set input comes from a register that RST_N clears and u_rst_clk releases after the pad, and the TAP, which TRST_N clears, launches no access before TMS has moved it out of Test-Logic-Reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["RST_N"]
 modes  = ["func"]
@@ -246,6 +253,18 @@ says    = "BENCH FAIL  host_reset"
 [[fault]]
 name    = "host_reset_exit_trst_flag"
 patch   = "tests/host_reset/exit_trst_flag.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
+[[fault]]
+name    = "host_reset_status_keep"
+patch   = "tests/host_reset/status_keep.patch"
+command = "tests/host_reset/host_reset_test.sh"
+says    = "BENCH FAIL  host_reset"
+
+[[fault]]
+name    = "host_reset_host_keep"
+patch   = "tests/host_reset/host_keep.patch"
 command = "tests/host_reset/host_reset_test.sh"
 says    = "BENCH FAIL  host_reset"
 

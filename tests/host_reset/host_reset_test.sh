@@ -4,8 +4,8 @@
 # ============================================================================
 # usage: tests/host_reset/host_reset_test.sh [SEED ...]
 # HOST_RESET_RTL names another RTL folder to build in place of rtl/,
-# HOST_RESET_WORK the build folder and HOST_RESET_CASES the cases (a to h
-# by default; case i is erratum E9's known miss and runs only when named). Exits 0 when every case of every seed
+# HOST_RESET_WORK the build folder and HOST_RESET_CASES the cases (a to j
+# by default). Exits 0 when every case of every seed
 # prints BENCH PASS, 1 when one fails, 2 on a set-up error.
 set -uo pipefail
 
@@ -16,7 +16,7 @@ seeds=("$@")
 [ "${#seeds[@]}" -gt 0 ] || seeds=(1 2 3)
 work=${HOST_RESET_WORK:-build/host-reset-test}
 rtl=${HOST_RESET_RTL:-rtl}
-read -r -a cases <<<"${HOST_RESET_CASES:-a b c d e f g h}"
+read -r -a cases <<<"${HOST_RESET_CASES:-a b c d e f g h i j}"
 
 fail() {
     echo "FAIL  host_reset  $*"
@@ -86,7 +86,7 @@ for name in json.load(open("designs/chip.json"))["files"]:
 files+=(model/obb_model_pkg.sv tb/obb_tb_jtag.sv tb/obb_tb_frontend.sv)
 
 # Cases a to f run in host_reset_tb, case g in short_reset_tb, case h in
-# reset_trst_tb and case i in trst_reset_tb. FUNCTIONAL selects the SRAM
+# reset_trst_tb, case i in trst_reset_tb and case j in entry_trst_tb. FUNCTIONAL selects the SRAM
 # models without timing checks.
 case_top() {
     case $1 in
@@ -94,6 +94,7 @@ case_top() {
         g)     echo short_reset_tb ;;
         h)     echo reset_trst_tb ;;
         i)     echo trst_reset_tb ;;
+        j)     echo entry_trst_tb ;;
         *)     fail "unknown case $1" ;;
     esac
 }
