@@ -91,7 +91,7 @@ FLOORPLAN_SETTINGS      += PADS_WEST PADS_SOUTH PADS_EAST PADS_NORTH
 # ----------------------------------------------------------------------------
 # Ring width and spacing, strap width, pitch and offset, in um. The Metal5
 # straps lie over the SRAMs only.
-export PDN_RING         := 10.0 3.0
+export PDN_RING         := 10.0 5.0
 export PDN_METAL5       := 2.20 20.00 5.00
 export PDN_TOPMETAL1    := 6.00 75.00 20.00
 export PDN_TOPMETAL2    := 6.00 75.00 20.00

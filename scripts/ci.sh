@@ -76,6 +76,7 @@ step decap-table   diff <(grep -v '^#' doc/decap_cells.txt) <(grep -v '^#' build
 step decap-cap-bad tests/cases/decap_cap_bad.sh
 step antenna-gds-bad tests/cases/antenna_gds_bad.sh
 step edge-drc-bad tests/cases/edge_drc_bad.sh
+step tm2-space-bad tests/cases/tm2_space_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -60,6 +60,10 @@ step antenna-chip    env ANTENNA_THREADS=8 scripts/antenna_gds.sh build/chip/6_f
 # The kit's fill spacing rules across each block's outline, which sign-off's
 # DRC, taking the channel out as a black box, does not see
 step edge-drc "$PYTHON_EXE" scripts/edge_drc.py build/chip/6_final.gds obb_chip build/edge_drc/chip
+# TM2.bR, which the kit's deck does not find where a wide line meets its
+# neighbour
+step tm2-space-channel scripts/tm2_space.sh build/channel/6_final.gds obb_channel build/tm2_space/channel
+step tm2-space-chip    scripts/tm2_space.sh build/chip/6_final.gds obb_chip build/tm2_space/chip
 step floorplan env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
 step scan-shift env CHIP_ODB=build/chip/6_final.odb CHANNEL_ODB=build/channel/6_final.odb \
@@ -112,6 +116,7 @@ step gating-bad   tests/gating/prove_bad.sh
 step host-reset-keep-bad tests/host_reset/keep_bad.sh
 step antenna-gds-bad tests/cases/antenna_gds_bad.sh
 step edge-drc-bad tests/cases/edge_drc_bad.sh
+step tm2-space-bad tests/cases/tm2_space_bad.sh
 
 echo
 if [ "$failed" -ne 0 ]; then
