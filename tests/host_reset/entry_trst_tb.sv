@@ -66,7 +66,6 @@ module entry_trst_tb;
                                     output realtime trst_offset, output realtime rst_end);
     logic [81:0] captured;
     realtime     expected;
-    realtime     rise_time;
     realtime     length;
     int          rises_at_fall;
 
@@ -86,8 +85,7 @@ module entry_trst_tb;
         rst_end = $realtime - expected;
         // The reset entry, which may come before or after RST_N ends
         wait (tck_rises >= rises_at_fall + ENTRY_RISE);
-        rise_time    = $realtime;
-        entry_offset = rise_time - expected;
+        entry_offset = ENTRY_RISE * period;
         // From the later of the two
         if (rst_end + expected > $realtime) begin
           #(rst_end + expected - $realtime);
