@@ -64,6 +64,8 @@ step e3-test         tests/e3/e3_test.sh
 step e6-test         tests/e6/e6_test.sh
 step host-reset      tests/host_reset/host_reset_test.sh
 step host-reset-keep-bad tests/host_reset/keep_bad.sh
+step boundary       tests/boundary/boundary_test.sh
+step boundary-bad   tests/boundary/boundary_bad.sh
 step gating          tests/gating/prove.sh
 step gating-bad      tests/gating/prove_bad.sh
 step load-share      env LOAD_SHARE_OUTPUT=build/ci/load_share.txt tests/load_share/run.sh

@@ -190,6 +190,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 | tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
 | tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
 | tests/host_reset/host_reset_test.sh | errata E1, E7 and E8: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, a write launched just after a short RST_N carried out or flagged but not both (case g), and a write met by a short RST_N and then TRST_N carried out or flagged (case h); tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists). Case i, TRST_N and then a separate RST_N, is erratum E9's known miss: it fails and runs only when named (`HOST_RESET_CASES=i`) |
+| tests/boundary/boundary_test.sh | data-bit wipe-off with each boundary of specification section 5.7 inside a group of eight samples and the bits on either side different: 16 passes over one captured snapshot, with every channel's six results and every epoch entry, WANDER and PHASE0 of the reference correlator compared exactly with the model, in make ci (failing cases: the four patches in tests/boundary/, run by tests/boundary/boundary_bad.sh) |
 | scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
 | tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
 | scripts/stage_checksums.py | stage outputs of two builds compared by checksum |
@@ -289,6 +290,15 @@ The two standing misses, TDO pad load and routing layers, stand in
   `u_core.u_seq.rep_addr` without its reset. The register is loaded at every
   pass start before any use and drives SRAM address pins only while the bank
   is disabled, so no test at the pins can see it. The bars (26 of 30) hold.
+- **Wipe-off faults outside the chip bench:** one-line faults in the
+  wipe-off's group compare, which drop the first or second boundary's equal
+  flag in a channel (first_equal_2, second_equal_2) or in the reference
+  correlator (first_equal_1, second_equal_1), pass the chip bench, whose
+  boundaries all fall on a group edge or past the snapshot.
+  tests/boundary/boundary_test.sh fails on each of the four
+  (tests/boundary/boundary_bad.sh). It runs on the RTL alone, and a boundary
+  at an even offset in its group shows a fault only where the samples before
+  it do not sum to 0.
 - **Simulation reset:** from random start values the clk-domain reset
   synchronizer may start asserted, and then the gated channel datapath sees
   no reset edge in simulation. The chip bench holds TEST_MODE high across
