@@ -71,6 +71,9 @@ fi
 # covers. The clk half's reset exit waits for the tck half's core reset state
 # since 1.5, so the 1.3 copy of the clk half gets the same change from
 # hostif_clk_reset.patch, and obb_hostif.sv may carry that state's wiring.
+# Since 1.7 status DROPPED has a clear of its own (erratum E9), so the 1.3
+# copy of the sequencer gets it from seq_flag_clear.patch, and obb_core.sv
+# and obb_hostif.sv may carry the clear's wiring.
 changed=$(git diff --name-only "$base" -- rtl | grep -v -E '^rtl/obb_(channel|hostif_tck)\.sv$' | sort)
 expected=$(printf 'rtl/%s.sv\n' obb_xbar_bank obb_xbar obb_cordic obb_profile obb_capture obb_seq \
     obb_hostif_clk obb_estimator obb_core obb_hostif | sort)
@@ -78,7 +81,8 @@ expected=$(printf 'rtl/%s.sv\n' obb_xbar_bank obb_xbar obb_cordic obb_profile ob
 for file in rtl/obb_core.sv rtl/obb_hostif.sv; do
     wiring=$(git diff -U0 "$base" -- "$file" | grep -E '^[-+]' | grep -vE '^(\+\+\+|---) ' \
         | grep -v scan_en | grep -vE '^\+ +(input  logic        test_mode,|\.test_mode +\(test_mode\),)$' \
-        | grep -vE '^\+ +(logic        core_running;|\.core_running +\(core_running\),|\.tck_core_running\(core_running\),)$')
+        | grep -vE '^\+ +(logic        core_running;|\.core_running +\(core_running\),|\.tck_core_running\(core_running\),)$' \
+        | grep -vE '^\+ +(logic        flag_clear_n;|output logic        flag_clear_n,|\.flag_clear_n +\(flag_clear_n\),)$')
     [ -z "$wiring" ] || fail "$file changed beyond scan_en and test_mode wiring: $wiring"
 done
 
@@ -95,6 +99,8 @@ done
 command -v patch >/dev/null || fail "patch not found"
 patch --fuzz=0 --batch -s "$work/rtl_1.3/obb_hostif_clk.sv" "$here/hostif_clk_reset.patch" \
     || fail "hostif_clk_reset.patch does not apply to the 1.3 copy of obb_hostif_clk.sv"
+patch --fuzz=0 --batch -s "$work/rtl_1.3/obb_seq.sv" "$here/seq_flag_clear.patch" \
+    || fail "seq_flag_clear.patch does not apply to the 1.3 copy of obb_seq.sv"
 
 libraries=()
 for macro in $macros; do
