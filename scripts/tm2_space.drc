@@ -2,9 +2,9 @@
 # tm2_space.drc : TopMetal2 space beside wide lines (TM2.bR)
 # ============================================================================
 # The kit's deck checks TM2.bR as a separation between TopMetal2 and its own
-# wide part, which finds nothing where the two overlap. The space is taken
-# here on TopMetal2 alone, and a marker counts where it touches a line wider
-# than 5.0 um.
+# wide part, which gives no marker even for two wide lines 3 um apart. The
+# space is taken here on TopMetal2 alone, and a marker counts where it
+# touches a line wider than 5.0 um.
 # usage: klayout -b -rd input=GDS -rd top=CELL -rd report=LYRDB -r tm2_space.drc
 
 deep

@@ -186,297 +186,297 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10749}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10833}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10750}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10834}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10751}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10835}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10752}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10836}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10753}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10837}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10754}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10838}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10755}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10839}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10756}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10840}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10757}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10841}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10758}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10842}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10759}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10843}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10760}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10844}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10761}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10845}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10762}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10846}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10763}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10847}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10764}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10848}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10765}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10849}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10766}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10850}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10767}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10851}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10768}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10852}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10769}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10853}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10770}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10854}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10771}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10855}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10772}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10856}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10773}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10857}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10774}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10858}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10775}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10859}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10776}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10860}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10777}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10861}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10778}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10862}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10779}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10863}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10780}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10864}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10781}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10865}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10782}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10866}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10783}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10867}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10784}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10868}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10785}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10869}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10786}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10870}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10787}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10871}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10788}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10872}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10789}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10873}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10790}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10874}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10791}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10875}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10792}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10876}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10793}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10877}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10794}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10878}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10795}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10879}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10796}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10880}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10797}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10881}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10798}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10882}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10799}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10883}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10800}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10884}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10801}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10885}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10802}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10886}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10803}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10887}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10804}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10888}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10805}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10889}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10806}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10890}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10807}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10891}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10808}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10892}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10809}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10893}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10810}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10894}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10811}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10895}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10812}]]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10896}]]\
     -to [get_clocks {tck}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10821}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10905}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10822}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10906}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10823}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10907}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10824}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10908}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10825}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10909}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10826}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10910}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10827}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10911}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10828}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10912}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10829}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10913}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10830}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10914}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10831}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10915}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10832}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10916}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10833}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10917}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10834}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10918}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10835}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10919}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10836}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10920}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10837}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10921}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10838}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10922}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10839}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10923}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10840}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10924}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10841}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10925}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10842}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10926}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10843}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10927}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10844}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10928}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10845}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10929}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10846}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10930}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10847}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10931}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10848}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10932}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10849}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10933}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10850}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10934}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10851}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10935}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10852}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10936}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10853}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10937}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10854}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10938}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10855}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10939}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10856}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10940}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10857}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10941}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10858}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10942}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10859}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10943}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10860}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10944}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10861}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10945}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10862}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10946}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10863}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10947}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10864}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10948}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10865}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10949}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10866}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10950}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10867}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10951}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10868}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10952}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10869}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10953}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10870}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10954}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10871}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10955}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10872}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10956}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10873}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10957}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10874}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10958}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10875}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10959}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10876}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10960}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10877}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10961}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10878}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10962}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10879}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10963}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10880}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10964}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10881}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10965}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10882}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10966}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10883}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10967}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10884}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10968}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10885}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10969}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10886}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10970}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10887}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10971}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10888}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10972}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10889}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10973}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10890}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10974}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10891}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10975}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10892}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10976}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10893}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10977}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10894}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10978}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10895}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10979}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10896}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10980}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10897}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10981}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10898}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10982}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10899}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10983}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10900}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10984}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10901}]]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10985}]]\
     -to [get_clocks {clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
@@ -3587,133 +3587,133 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_xbar.u_bank7.req_wen_reg/SCD}]] 7.0000
 set_false_path -hold\
     -from [list [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10749}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[0]_reg_10833}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10750}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[10]_reg_10834}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10751}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[11]_reg_10835}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10752}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[12]_reg_10836}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10753}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[13]_reg_10837}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10754}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[14]_reg_10838}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10755}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[15]_reg_10839}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10756}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[16]_reg_10840}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10757}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[17]_reg_10841}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10758}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[18]_reg_10842}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10759}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[19]_reg_10843}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10760}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[1]_reg_10844}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10761}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[20]_reg_10845}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10762}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[21]_reg_10846}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10763}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[22]_reg_10847}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10764}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[23]_reg_10848}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10765}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[24]_reg_10849}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10766}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[25]_reg_10850}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10767}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[26]_reg_10851}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10768}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[27]_reg_10852}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10769}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[28]_reg_10853}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10770}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[29]_reg_10854}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10771}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[2]_reg_10855}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10772}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[30]_reg_10856}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10773}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[31]_reg_10857}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10774}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[32]_reg_10858}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10775}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[33]_reg_10859}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10776}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[34]_reg_10860}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10777}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[35]_reg_10861}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10778}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[36]_reg_10862}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10779}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[37]_reg_10863}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10780}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[38]_reg_10864}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10781}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[39]_reg_10865}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10782}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[3]_reg_10866}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10783}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[40]_reg_10867}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10784}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[41]_reg_10868}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10785}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[42]_reg_10869}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10786}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[43]_reg_10870}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10787}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[44]_reg_10871}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10788}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[45]_reg_10872}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10789}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[46]_reg_10873}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10790}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[47]_reg_10874}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10791}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[48]_reg_10875}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10792}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[49]_reg_10876}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10793}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[4]_reg_10877}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10794}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[50]_reg_10878}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10795}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[51]_reg_10879}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10796}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[52]_reg_10880}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10797}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[53]_reg_10881}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10798}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[54]_reg_10882}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10799}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[55]_reg_10883}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10800}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[56]_reg_10884}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10801}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[57]_reg_10885}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10802}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[58]_reg_10886}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10803}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[59]_reg_10887}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10804}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[5]_reg_10888}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10805}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[60]_reg_10889}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10806}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[61]_reg_10890}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10807}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[62]_reg_10891}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10808}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[63]_reg_10892}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10809}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[6]_reg_10893}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10810}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[7]_reg_10894}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10811}]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[8]_reg_10895}]\
            [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10812}]]\
+           [get_cells {u_core.u_hostif.u_clk_half.rdata_q[9]_reg_10896}]]\
     -to [get_clocks {tck}]
 set_false_path -hold\
     -from [list [get_cells {u_core.u_capture.slot0[0]_reg}]\
@@ -3845,167 +3845,167 @@ set_false_path -hold\
            [get_cells {u_core.u_capture.slot1[8]_reg}]\
            [get_cells {u_core.u_capture.slot1[9]_reg}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10821}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[0]_reg_10905}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10822}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[10]_reg_10906}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10823}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[11]_reg_10907}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10824}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[12]_reg_10908}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10825}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[13]_reg_10909}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10826}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[14]_reg_10910}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10827}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[15]_reg_10911}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10828}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[1]_reg_10912}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10829}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[2]_reg_10913}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10830}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[3]_reg_10914}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10831}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[4]_reg_10915}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10832}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[5]_reg_10916}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10833}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[6]_reg_10917}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10834}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[7]_reg_10918}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10835}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[8]_reg_10919}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10836}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_addr_q[9]_reg_10920}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10837}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[0]_reg_10921}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10838}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[10]_reg_10922}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10839}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[11]_reg_10923}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10840}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[12]_reg_10924}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10841}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[13]_reg_10925}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10842}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[14]_reg_10926}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10843}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[15]_reg_10927}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10844}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[16]_reg_10928}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10845}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[17]_reg_10929}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10846}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[18]_reg_10930}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10847}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[19]_reg_10931}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10848}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[1]_reg_10932}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10849}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[20]_reg_10933}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10850}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[21]_reg_10934}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10851}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[22]_reg_10935}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10852}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[23]_reg_10936}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10853}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[24]_reg_10937}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10854}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[25]_reg_10938}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10855}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[26]_reg_10939}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10856}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[27]_reg_10940}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10857}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[28]_reg_10941}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10858}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[29]_reg_10942}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10859}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[2]_reg_10943}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10860}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[30]_reg_10944}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10861}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[31]_reg_10945}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10862}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[32]_reg_10946}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10863}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[33]_reg_10947}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10864}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[34]_reg_10948}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10865}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[35]_reg_10949}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10866}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[36]_reg_10950}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10867}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[37]_reg_10951}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10868}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[38]_reg_10952}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10869}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[39]_reg_10953}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10870}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[3]_reg_10954}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10871}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[40]_reg_10955}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10872}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[41]_reg_10956}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10873}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[42]_reg_10957}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10874}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[43]_reg_10958}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10875}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[44]_reg_10959}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10876}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[45]_reg_10960}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10877}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[46]_reg_10961}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10878}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[47]_reg_10962}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10879}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[48]_reg_10963}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10880}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[49]_reg_10964}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10881}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[4]_reg_10965}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10882}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[50]_reg_10966}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10883}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[51]_reg_10967}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10884}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[52]_reg_10968}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10885}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[53]_reg_10969}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10886}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[54]_reg_10970}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10887}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[55]_reg_10971}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10888}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[56]_reg_10972}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10889}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[57]_reg_10973}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10890}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[58]_reg_10974}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10891}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[59]_reg_10975}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10892}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[5]_reg_10976}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10893}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[60]_reg_10977}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10894}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[61]_reg_10978}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10895}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[62]_reg_10979}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10896}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[63]_reg_10980}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10897}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[6]_reg_10981}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10898}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[7]_reg_10982}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10899}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[8]_reg_10983}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10900}]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_wdata_q[9]_reg_10984}]\
            [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg}]\
-           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10901}]]\
+           [get_cells {u_core.u_hostif.u_tck_half.host_write_q_reg_10985}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [get_clocks {clk}]\
