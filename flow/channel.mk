@@ -96,6 +96,7 @@ export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2
 # The channel holds no macro: its inputs are judged with its gates at the chip.
 export PIN_DIODE_MASTERS   :=
 export PIN_DIODE_DRIVERS   :=
+export ECO_CLOCK_DIODE_MASTERS :=
 export ANTENNA_ITERATIONS  := 5
 export ANTENNA_MARGIN      := 20
 export GROUTE_ARGS         := 

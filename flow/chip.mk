@@ -170,6 +170,9 @@ export FILL_CELLS          := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2
 # 200, up to 494 on Metal4.
 export PIN_DIODE_MASTERS   := obb_channel RM_IHPSG13_*
 export PIN_DIODE_DRIVERS   := obb_channel
+# The last ECO stage puts a diode beside each SRAM clock pin, which the pin
+# diodes leave out with the clock nets (eco_fix.tcl).
+export ECO_CLOCK_DIODE_MASTERS := RM_IHPSG13_*
 # In run S2 antenna repair stopped on global-route congestion (GRT-0232).
 # With the wider gap and the column's capacity it repairs at global route.
 export ANTENNA_ITERATIONS  := 3

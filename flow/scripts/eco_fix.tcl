@@ -187,13 +187,61 @@ proc block_output_nets { } {
   return $nets
 }
 
+# Macro clock pins without a diode
+# The detailed route stage's pin diodes leave clock nets out, but a macro's
+# clock pin joins a gate inside the macro that check_antennas does not see.
+# On S39's GDS the profile SRAM's B_CLK net broke Ant.b on every layer. The
+# SRAMs' clock branch nets drive two pins at most, so the diode is a light
+# load there.
+proc macro_clock_pins { masters diode } {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $masters {
+      if { [string match $pattern $master_name] } {
+        set listed 1
+      }
+    }
+    if { !$listed } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set mterm [$iterm getMTerm]
+      if { $net eq "NULL" || [$mterm getSigType] ne "CLOCK" || [$mterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set driven 0
+      set protected 0
+      foreach other [$net getITerms] {
+        set other_master [[$other getInst] getMaster]
+        if { [$other isOutputSignal] && ![string match sg13g2_tie* [$other_master getName]] } {
+          set driven 1
+        }
+        if { [$other_master getName] eq $diode } {
+          set protected 1
+        }
+      }
+      if { $driven && !$protected } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 set antenna [antenna_nets $reports/6_fix_antenna_before.rpt]
 set fanout [fanout_pins]
 set hold_pins [block_hold_pins $::env(ECO_BLOCK_HOLD_MARGIN) $::env(ECO_MEND_SETUP)]
 set block_outputs [block_output_nets]
+set clock_pins [macro_clock_pins $::env(ECO_CLOCK_DIODE_MASTERS) $diode]
 puts "Antenna nets after the ECO rounds: [llength $antenna], pins over fanout: [llength $fanout],\
-  channel pins under the hold margin: [llength $hold_pins], channel outputs over slew or load: [dict size $block_outputs]"
-if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 && [dict size $block_outputs] == 0 } {
+  channel pins under the hold margin: [llength $hold_pins], channel outputs over slew or load: [dict size $block_outputs],\
+  macro clock pins without a diode: [llength $clock_pins]"
+if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 && [dict size $block_outputs] == 0
+     && [llength $clock_pins] == 0 } {
   exit
 }
 
@@ -314,6 +362,38 @@ foreach name $antenna {
     puts "Diode eco_antenna_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name"
   }
   lappend touched $name
+}
+
+# Diode beside each macro clock pin, outside the macro's halo on its
+# nearest edge
+set index 0
+foreach iterm $clock_pins {
+  set halo [expr { round(($::env(MACRO_HALO) + 0.5) * $dbu) }]
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set cx [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set cy [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gaps [list \
+    [expr { $cx - [$box xMin] }] west [expr { [$box xMax] - $cx }] east \
+    [expr { $cy - [$box yMin] }] south [expr { [$box yMax] - $cy }] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    west  { set x [expr { [$box xMin] - $halo - $width }]; set y [expr { $cy - $height / 2 }] }
+    east  { set x [expr { [$box xMax] + $halo }];          set y [expr { $cy - $height / 2 }] }
+    south { set x [expr { $cx - $width / 2 }];              set y [expr { [$box yMin] - $halo - $height }] }
+    north { set x [expr { $cx - $width / 2 }];              set y [expr { [$box yMax] + $halo }] }
+  }
+  while { [$block findInst eco_clock_diode_$index] ne "NULL" } {
+    incr index
+  }
+  set inst [odb::dbInst_create $block $master eco_clock_diode_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  puts "Diode eco_clock_diode_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  lappend touched [$net getName]
 }
 
 # Only the new cells move in legalizing
