@@ -190,9 +190,8 @@ proc block_output_nets { } {
 # Macro clock pins without a diode
 # The detailed route stage's pin diodes leave clock nets out, but a macro's
 # clock pin joins a gate inside the macro that check_antennas does not see.
-# On S39's GDS the profile SRAM's B_CLK net broke Ant.b on every layer. The
-# SRAMs' clock branch nets drive two pins at most, so the diode is a light
-# load there.
+# The SRAMs' clock branch nets drive two pins at most, so the diode is a
+# light load there.
 proc macro_clock_pins { masters diode } {
   set block [ord::get_db_block]
   set pins {}
