@@ -337,19 +337,21 @@ corrected in this design. Each has a workaround for the host or the board.
        as for E7, or assert TRST_N after a RST_N only once STATUS has read
        CORE_IN_RESET = 0. Release 1.5 needs no workaround for E8.
    * - E9
-     - The flag of a dropped access lives in the domain of the reset that
-       dropped it, and the other reset clears it. A HOST access met by
+     - The flag of a dropped access lived in the domain of the reset that
+       dropped it, and the other reset cleared it. A HOST access met by
        TRST_N within about two CLK periods of its launch, and then by a
-       RST_N that does not overlap TRST_N, is lost with neither DROPPED bit
-       set. The clk half drops the request for TRST_N and sets status
-       DROPPED, and RST_N clears that bit with the rest of the clk domain.
-       The tck half makes no reset entry for the RST_N, since TRST_N
-       already holds core_in_reset. In the same way a TRST_N after the tck
-       half's reset entry clears the DROPPED of HOST that the entry set.
-       Open in release 1.5 (tests/host_reset case i).
-     - Read STATUS (0x0A02) and HOST after a reset that may have met an
-       access and before applying the other reset, or repeat the last
-       access once both resets have ended.
+       RST_N that did not overlap TRST_N, was lost with neither DROPPED bit
+       set. The clk half dropped the request for TRST_N and set status
+       DROPPED, and RST_N cleared that bit with the rest of the clk domain.
+       In the same way a TRST_N after the tck half's reset entry cleared
+       the DROPPED of HOST that the entry had set. Fixed in release 1.7 in
+       the RTL: both flags are cleared only by the host or by RST_N and
+       TRST_N low together, so neither reset alone clears the other's flag
+       (specification, section 3.2).
+     - Release 1.6 and earlier: read STATUS (0x0A02) and HOST after a reset
+       that may have met an access and before applying the other reset, or
+       repeat the last access once both resets have ended. Release 1.7
+       needs no workaround for E9.
 
 8. Spare cells and decap
 ========================

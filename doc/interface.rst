@@ -123,7 +123,8 @@ bits    field         at Capture-DR
 [63:0]  RDATA         read data of the last completed read, 0 after
                       TRST_N
 [64]    PENDING       an access is launched and not yet completed
-[65]    DROPPED       sticky: a launch was dropped, 0 after TRST_N
+[65]    DROPPED       sticky: a launch was dropped, 0 after RST_N and
+                      TRST_N low together
 [66]    CORE_IN_RESET the clk domain is held in reset
 [81:67] 0
 ======= ============= ==================================================
@@ -200,7 +201,9 @@ and sets REJECTED, and the operation in progress is not affected. A rising
 edge of TRIG, synchronized to CLK, acts as START_CAPTURE when TRIG_ENABLE is 1.
 CAPTURE_DONE and PASS_DONE stay set until CLEAR_DONE or RST_N. CLEAR_ERRORS
 clears REJECTED and DROPPED, and both clears act whatever else the write
-holds. IRQ is high while
+holds. RST_N alone leaves DROPPED set, so that a request dropped for TRST_N
+is still flagged after a RST_N that follows. RST_N and TRST_N low together
+clear it. IRQ is high while
 (CAPTURE_DONE and IRQ_CAPTURE) or (PASS_DONE and IRQ_PASS). DROPPED is set when
 the clk half of the host crossing drops a request that is high while it sees
 TRST_N and that it has not served (specification section 3.2). A request
@@ -301,6 +304,9 @@ TRST_N during a host access                 the tck half clears and lowers the r
                                             launch TRST_N falls; a read so finished returns
                                             no word, since RDATA clears with the tck half,
                                             and the host repeats it
+DROPPED set, then the other reset alone     the flag is kept: TRST_N alone leaves DROPPED of
+                                            HOST, and RST_N alone leaves status DROPPED, until
+                                            the host clears it
 RST_N and TRST_N together                   both halves clear; an access not finished is lost
-                                            and no flag is left
+                                            and no flag is left, and both DROPPED flags clear
 =========================================== ==================================================

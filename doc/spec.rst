@@ -303,12 +303,18 @@ follows.
   request at 0, the value that the acknowledge holds in reset. An access
   pending when RST_N makes core_in_reset rise is dropped and flagged the same
   way, and the clk half has not started it unless it started before RST_N
-  began. TRST_N makes no such entry and leaves DROPPED of HOST at 0. A
+  began. TRST_N makes no such entry and leaves DROPPED of HOST as it is. A
   request that the clk half holds in its reset exit state when it sees
   TRST_N is therefore flagged in status DROPPED, as in the first item. In the
   test modes the synchronizer samples the RST_N pad instead, and the clk half
   leaves its reset exit state after one cycle.
 * RST_N and TRST_N low together clear both levels at once and leave no flag.
+
+Each DROPPED flag lives in the domain that sets it, but neither reset alone
+clears it. DROPPED of HOST and status DROPPED are cleared asynchronously only
+while RST_N and TRST_N are both low, and otherwise by the host's own clears.
+A drop flagged for one reset is therefore still read after the other reset,
+in either order and however soon it follows.
 
 Each level and each reset state crosses through the stages given below, so a
 change of a level caused by one reset reaches the other half no earlier than
@@ -343,14 +349,14 @@ reset      domain in reset                           what the other domains show
 RST_N      clk and sclk: sequencer idle, channel and  TAP keeps running. The STATUS and HOST
            reference configuration 0, accumulators 0, registers capture core_in_reset = 1.
            FE_EN, BUSY and IRQ low. SRAM contents    Update-DR of HOST is dropped and sets
-           are kept.                                 DROPPED. A pending access is dropped
+           and status DROPPED are kept.              DROPPED. A pending access is dropped
                                                      and sets DROPPED, at any TCK rate.
                                                      An access dropped so is never carried
                                                      out after RST_N ends.
 TRST_N     tck: TAP in Test-Logic-Reset, IR holds    clk domain keeps running. A pass or
            IDCODE, TDO disabled, host request state  capture in progress completes. An access
            cleared, the request on the next TCK      not yet started in the clk half is
-           rise.                                     dropped and sets status DROPPED.
+           rise. DROPPED of HOST is kept.            dropped and sets status DROPPED.
 ========== ========================================= ==========================================
 
 3.4 Minimum reset lengths

@@ -286,9 +286,11 @@ access cut by RST_N or TRST_N alone is carried out or dropped with a flag, and
 never lost. An access cut by RST_N and TRST_N together may be lost, and no
 flag is left. Cases a to f run in one bench
 (``tests/host_reset/host_reset_tb.sv``), case g in a second
-(``tests/host_reset/short_reset_tb.sv``) and case h in a third
-(``tests/host_reset/reset_trst_tb.sv``), which share the board, TAP tasks
-and checks of ``tests/host_reset/host_bench.svh``. All three drive the chip's pins alone,
+(``tests/host_reset/short_reset_tb.sv``), case h in a third
+(``tests/host_reset/reset_trst_tb.sv``), case i in a fourth
+(``tests/host_reset/trst_reset_tb.sv``) and case j in a fifth
+(``tests/host_reset/entry_trst_tb.sv``), which share the board, TAP tasks
+and checks of ``tests/host_reset/host_bench.svh``. All five drive the chip's pins alone,
 with the board's TAP driver. Each attempt launches one access by a HOST scan
 and starts a reset a set time after the TCK rise that ends Update-DR, or in
 case g ends RST_N a set time before that rise. Case h places RST_N before or
@@ -336,8 +338,8 @@ h    write of a random snapshot     RST_N for 400 to 440 ns holding no    50
                                     rise after RST_N began, TCK at 0.5
                                     to 4 MHz
 i    write of a random snapshot     TRST_N for 50 to 300 ns beginning     40
-     word (known miss, run only     0.1 to 30 ns after the launch, then
-     when named)                    RST_N for 400 to 440 ns after a gap
+     word                           0.1 to 30 ns after the launch, then
+                                    RST_N for 400 to 440 ns after a gap
                                     of 5 to 200 ns, TCK at 0.5 to 4 MHz
 ==== ============================== ===================================== ========
 
@@ -457,19 +459,31 @@ no TRST_N that begins at or after the tck half's reset entry, and no RST_N
 that holds two TCK rises. A write launched before RST_N begins passes when
 it is carried out, with or without a flag.
 
-Case i (``tests/host_reset/trst_reset_tb.sv``) takes the two resets in the
-other order. TRST_N begins 0.1 to 30 ns after the launch, and RST_N follows
-it without overlap, before the next TCK rise where the period allows. It is
-the known miss of erratum E9 and runs only when named
-(``HOST_RESET_CASES=i tests/host_reset/host_reset_test.sh``), so make ci and
-make signoff do not run it. On the RTL of commit 82f34e2 it fails: at seed
-1, 24 of 40 writes are lost and 16 carried out, at seed 2, 22 are lost and
-18 carried out, and at seed 3, 23 are lost and 17 carried out. Every write is lost whose TRST_N begins less than about
-15 ns after the launch, and none whose TRST_N begins more than 20 ns after
-it. The clk half then sees TRST_N before the request, drops the request and
-sets status DROPPED, and RST_N clears status DROPPED with the rest of the
-clk domain. The tck half makes no reset entry for that RST_N, because TRST_N
-already holds core_in_reset, and TRST_N has cleared DROPPED of HOST.
+Case i takes the two resets in the other order. TRST_N begins 0.1 to 30 ns
+after the launch, and RST_N follows it without overlap, before the next TCK
+rise where the period allows. A write whose TRST_N begins less than about
+15 ns after the launch is dropped by the clk half, which sees TRST_N before
+the request and sets status DROPPED. The following RST_N must leave that flag
+set. At seeds 1 to 3, 15, 17 and 16 of 40 writes are carried out and the
+other 25, 23 and 24 are dropped with status DROPPED, and none is lost.
+
+Case j takes RST_N first, 2 to 15 ns after the launch and before the clk half
+can start the access, for 400 to 440 ns. TRST_N follows for 50 to 300 ns,
+beginning 5 to 200 ns after the later of the end of RST_N and the tck half's
+reset entry on the third TCK rise after RST_N began. TCK runs at 0.5 to
+10 MHz, and every RST_N and TRST_N edge stays at least 2 ns from a TCK rise.
+The reset entry sets DROPPED of HOST, and the TRST_N after it must leave that
+flag set. At seeds 1 to 3 all 40 writes are dropped with DROPPED of HOST, and
+none is carried out or lost.
+
+Each case has a fault that takes its flag back to a clear by its own reset
+alone. ``tests/host_reset/status_keep.patch`` lets RST_N alone clear status
+DROPPED, and case i then loses 24 of 40 writes at seed 1, as release 1.6's
+RTL does. ``tests/host_reset/host_keep.patch`` lets TRST_N alone clear DROPPED
+of HOST, and case j then loses all 40, as release 1.6's RTL does at seeds 1
+to 3. ``tests/host_reset/keep_bad.sh`` runs both in make ci and make signoff
+and passes only when both fail, and both are faults of ``signoff/chip.toml``
+(``host_reset_status_keep`` and ``host_reset_host_keep``).
 
 Three more faults take one part of the documented behaviour out of the tck
 half. ``host_reset_no_mark`` feeds the core reset synchronizer from the
