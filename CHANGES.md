@@ -2,6 +2,50 @@
 
 Each release is named by its commit. The repository carries no tags.
 
+## 1.7 (in progress)
+
+Release 1.7 mends erratum E9 in the RTL of the host crossing and widens the
+chip's core ring gap on TopMetal2 to meet the kit's recommended TM2.bR, on
+a new layout of the chip from an empty build. The channel is unchanged.
+
+- Erratum E9: the flag of a dropped host access lived in the domain of the
+  reset that dropped it, and the other reset cleared it. TRST_N within
+  about two CLK periods of a launch, followed by a separate RST_N, lost the
+  access with no flag, and so did a TRST_N after RST_N's reset entry. DROPPED
+  of HOST and status DROPPED are now cleared only by the host, or by RST_N
+  and TRST_N low together (d0ab89a). tests/host_reset case i now runs in
+  make ci and make signoff, and new case j covers the other order. Each
+  fails with its half of the mend taken out (tests/host_reset/keep_bad.sh,
+  and the faults host_reset_status_keep and host_reset_host_keep of
+  signoff/chip.toml).
+- The chip's core ring lines on TopMetal2 (10 um wide) are 5.0 um apart
+  instead of 3.0 um (PDN_RING), to meet TM2.bR. The kit's deck, as
+  installed, does not find this rule's markers, so scripts/tm2_space.sh
+  checks it on both levels' GDS in make signoff, with
+  tests/cases/tm2_space_bad.sh as its failing case (605bf93).
+- tests/boundary/boundary_test.sh compares the channels' results and the
+  reference correlator's epoch sums exactly with the model, with each
+  data-bit boundary inside a group of eight samples, and fails on four
+  one-line faults of the group compare that the chip bench does not see
+  (48a023d). It runs in make ci.
+- The last ECO stage puts a diode beside every SRAM clock pin whose net has
+  none (flow/scripts/eco_fix.tcl, ECO_CLOCK_DIODE_MASTERS), since the pin
+  diodes of the detailed route stage leave clock nets out (5073c71). On
+  S39's GDS, scripts/antenna_gds.sh found 12 Ant.b markers at two gates
+  inside the profile SRAM, beside its B_CLK pin, and none on S37's GDS,
+  checked again. The clock diodes did not remove them (S41), so they stay
+  open.
+- The gating proof gives the 1.3 copy of the sequencer the same DROPPED
+  clear (tests/gating/seq_flag_clear.patch), and the committed func SDC view
+  carries the new register names (4bd9fd9, 4e6a11f).
+- ``make signoff`` at 605bf93 laid out the chip (S39) and the channel (S38,
+  equal to S36) from an empty build, and ``make signoff`` at 5073c71 redid
+  the chip's last ECO stage (S41). S38 is SIGNOFF PASS; S41 is SIGNOFF
+  OPEN on the two standing rows alone, with setup +0.075 ns in func and
+  +0.446 ns in shift and capture, hold +0.035 ns, 22.50 mW and no TM2.bR
+  marker, and is open on the 12 antenna_gds markers in the profile SRAM
+  (run 017).
+
 ## 1.6 (in progress)
 
 Release 1.6 mends two faults of release 1.5's chip GDS that sign-off did

@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S22)](runs/chip_final.png)
+![Routed chip (run S41)](runs/chip_final_s41.png)
 
-The picture shows the routed chip of run S22 (release 1.4) with its seal ring (fill left
+The picture shows the routed chip of run S41 (release 1.7) with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -66,6 +66,29 @@ clean: setup +0.572 ns in func and +0.421 ns in shift and capture, hold
 +0.039 ns, clock slew 111.9 ps, 22.63 mW. On S37's GDS scripts/antenna_gds.sh
 and scripts/edge_drc.py find no marker.
 
+Release 1.7 mends erratum E9, a host access dropped by one reset and then
+met by the other, lost with no flag, in the RTL of the host crossing: both
+DROPPED flags are now cleared only by the host or by RST_N and TRST_N low
+together (commit d0ab89a, record runs/017-release-1.7-e9-ring.rst). The
+chip's core ring lines on TopMetal2 are 5.0 um apart to meet the kit's
+recommended TM2.bR (605bf93). `make signoff` at 605bf93, from an empty
+build in a fresh clone, laid out S38 (channel) and S39 (chip). It found three
+faults, mended after it: the committed func SDC view, whose register names
+the new RTL changed (4e6a11f), the gating proof's source check, which did
+not admit the E9 wiring (4bd9fd9), and an antenna ratio over the kit's limit
+on the profile SRAM's clock net, which the pin diodes leave out
+(scripts/antenna_gds.sh, 12 markers at two gates inside the profile SRAM).
+The last ECO stage now puts a diode beside every SRAM clock pin (5073c71),
+and `make signoff` ran again at 5073c71 in a copy of that build, where only
+the chip's last ECO stage, final check and GDS were redone (S41). The clock
+diodes did not remove the 12 markers, so the gates are on another net of
+that SRAM, and the chip of 1.7 is open on them. S38 is **SIGNOFF PASS** (29
+passed), its stage outputs equal to S36's. S41 is SIGNOFF OPEN (30 passed),
+open only on its two standing rows, as 1.2 to 1.6 are, with the kit's extra
+rules clean: setup +0.075 ns in func and +0.446 ns in shift and capture,
+hold +0.035 ns, clock slew 78.9 ps, 22.50 mW. Beside the antenna markers,
+every other project check of S41's `make signoff` passes.
+
 | release | level | verdict | open |
 |---|---|---|---|
 | 1.2 | channel | **SIGNOFF PASS** (S13) | none |
@@ -84,6 +107,9 @@ and scripts/edge_drc.py find no marker.
 | 1.5 with E8's mend | chip | SIGNOFF OPEN (S35, 29 passed), not signed off | TDO pad load; routing layer (tool) |
 | 1.6 | channel | **SIGNOFF PASS** (S36, 29 passed) | none |
 | 1.6 | chip | SIGNOFF OPEN (S37, 30 passed, extra rules included), not signed off | TDO pad load; routing layer (tool) |
+| 1.7 | channel | **SIGNOFF PASS** (S38, 29 passed, stage outputs equal to S36's) | none |
+| 1.7 | chip | SIGNOFF FAIL (S39, 29 passed, extra rules included), not signed off | committed func SDC view (now updated); TDO pad load; routing layer (tool); antenna_gds 12 markers (own check) |
+| 1.7 | chip with SRAM clock diodes | SIGNOFF OPEN (S41, 30 passed, extra rules included), not signed off | TDO pad load; routing layer (tool); antenna_gds 12 markers in the profile SRAM (own check) |
 
 The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
 slew alone (run 012, sections 5 and 5.1).
@@ -102,30 +128,31 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S21 is the channel's and S22 the chip's release 1.4 run
+runs/README.rst. S38 is the channel's and S41 the chip's release 1.7 run
 (section Status), and the project checks ran on their layouts in the same
-run. Release 1.3's figures (S13 to S16) are in
+``make signoff``. Release 1.4's figures (S21, S22) are in
+runs/012-release-1.4.rst and release 1.3's (S13 to S16) in
 runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.65 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S22, S21 |
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S21, S22 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S22 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and 18 hold arms of gated registers excluded) | S21, S22 |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S22, S21 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.101 ns setup (slow), +0.058 ns hold (fast) | S21 |
-| chip setup, every mode, slow corner | slack >= 0 | +0.082 ns in func, +1.034 ns in shift and capture | S22 |
-| chip hold, every mode and corner | slack >= 0 | +0.027 ns (fast, shift), +0.030 ns in func | S22 |
-| clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops, every gated unit equal to its ungated 1.3 RTL by 4-induction | tests/gating/prove.sh at 304f651 |
-| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S21, tests/e3, tests/e6 |
-| errata E1 and E7 (release 1.5) | fixed in the RTL | tests/host_reset passes 18 of 18 runs on the RTL and 12 of 12 on S26's routed netlists; release 1.4's RTL and netlists and each fault fail it | tests/host_reset, S26, S28 |
-| erratum E8 (release 1.5) | fixed in the RTL | case h: 50 of 50 writes a seed dropped with status DROPPED at seeds 1 to 3; ad0bcae's RTL loses 50 of 50, and fault host_reset_exit_trst_flag fails it (S35's faults check) | tests/host_reset case h, S35 |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.17% | S21, S22 |
-| clock slew | at most 150 ps at typ | channel 79.3 ps; chip 114.3 ps | S21, S22 |
-| DRC and LVS | clean, no waiver | channel clean; chip clean (DRC 0, LVS passed) | S21, S22 |
-| repeatability | every stage the same from an empty build | 35 of 35 stage outputs of two builds at 96189f4 equal; the channel's 20 of 20 equal in S21 and S23 | runs/stage_checksums.txt, run 013 |
-| size | about 31,000 cells | 47,799 synthesized at both levels (13,776 at the chip, 8,513 a channel) | S21, S22 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.50 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S41, S38 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S38, S41 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S41 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and the hold arms of gated registers excluded) | S38, S41 |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S41, S38 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.116 ns setup (slow), +0.058 ns hold (fast) | S38 |
+| chip setup, every mode, slow corner | slack >= 0 | +0.075 ns in func, +0.446 ns in shift and capture | S41 |
+| chip hold, every mode and corner | slack >= 0 | +0.035 ns (fast, every mode) | S41 |
+| clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops at 1.4, every gated unit equal to its ungated 1.3 RTL by 4-induction (8 of 8 units) | tests/gating/prove.sh at 4bd9fd9 |
+| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S38, tests/e3, tests/e6 |
+| errata E1, E7 and E8 (release 1.5) | fixed in the RTL | tests/host_reset cases a to h pass; each fault of signoff/chip.toml fails it | S41's faults check (6 of 6) |
+| erratum E9 (release 1.7) | fixed in the RTL | cases i and j lose no write at seeds 1 to 3 (case j: 40 of 40 flagged in DROPPED of HOST); release 1.6's RTL loses 24, 22 and 23 of 40 in case i and 40 of 40 in case j, and each fault of keep_bad.sh fails its case | tests/host_reset, S41's faults check |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.18% | S38, S41 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip 78.9 ps | S38, S41 |
+| DRC and LVS | clean, no waiver | channel clean; chip clean with the kit's extra rules (DRC 0, LVS passed); TM2.bR 0 markers (scripts/tm2_space.sh) | S38, S41 |
+| repeatability | every stage the same from an empty build | S38's 20 channel stage outputs equal S36's; the chip of 1.7 was built once | S38, run 017 |
+| size | about 31,000 cells | 48,015 synthesized at both levels (13,963 at the chip, 8,513 a channel) | S38, S41 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -147,7 +174,10 @@ The project needs these installed tools:
   takes the channel blocks out of the chip's GDS as black boxes, so the
   spacing between the chip's wires and a block's fill is checked at neither
   level: scripts/edge_drc.py runs the kit's filler tables across the
-  blocks' edges.
+  blocks' edges. The kit's deck that its DRC runs gives, as installed, no
+  TM2.bR marker even for two 10 um TopMetal2 lines 3 um apart, where it
+  takes the space as a separation between TopMetal2 and its own wide part:
+  scripts/tm2_space.sh takes it on TopMetal2 alone.
 - Yosys (with read_slang), SymbiYosys with Yices, OpenROAD with OpenSTA
   (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), ngspice, GNU make
   and Python 3.
@@ -189,7 +219,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/clock_report.tcl | clock latency at ports, channels and SRAMs, every SRAM on its output registers' branch and never behind a gate, every clock gate with its registers, skew and enable slack, no gate in series |
 | tests/gating/prove.sh | each unit with clock gates equal to its ungated release 1.3 RTL at every output, by induction (SymbiYosys) |
 | tests/e3/e3_test.sh, tests/e6/e6_test.sh, tests/e6/e6_scan.sh | errata E3 and E6: state left by a test mode, then a pass without RST_N, at RTL and after a scan load of the routed channel (failing cases: the faults of signoff/channel.toml) |
-| tests/host_reset/host_reset_test.sh | errata E1, E7 and E8: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, a write launched just after a short RST_N carried out or flagged but not both (case g), and a write met by a short RST_N and then TRST_N carried out or flagged (case h); tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, and release 1.4's netlists). Case i, TRST_N and then a separate RST_N, is erratum E9's known miss: it fails and runs only when named (`HOST_RESET_CASES=i`) |
+| tests/host_reset/host_reset_test.sh | errata E1, E7, E8 and E9: host accesses met by RST_N at a slow or stopped TCK and by TRST_N in 0.1 ns steps after a launch, each carried out or flagged, both together held to their documented outcome, a write launched just after a short RST_N carried out or flagged but not both (case g), a write met by a short RST_N and then TRST_N carried out or flagged (case h), a write met by TRST_N and then a separate RST_N (case i) and by RST_N and then TRST_N after the reset entry (case j), each carried out or flagged after both; tests/host_reset/netlist_test.sh runs it on the routed netlists of build/release (failing cases: the faults of signoff/chip.toml, tests/host_reset/rdata_keep.patch, release 1.4's netlists, and tests/host_reset/keep_bad.sh, which takes the E9 mend out of each flag and must fail case i and case j) |
 | tests/boundary/boundary_test.sh | data-bit wipe-off with each boundary of specification section 5.7 inside a group of eight samples and the bits on either side different: 16 passes over one captured snapshot, with every channel's six results and every epoch entry, WANDER and PHASE0 of the reference correlator compared exactly with the model, in make ci (failing cases: the four patches in tests/boundary/, run by tests/boundary/boundary_bad.sh) |
 | scripts/power_breakdown.py | sign-off power by group and unit, adding up to sign-off's total |
 | tests/load_share/run.sh | share of workload cycles in which each register loads a new value and each clock gate opens (RTL) |
@@ -197,6 +227,7 @@ The project's own checks, each with a case under tests/cases that must fail:
 | scripts/pending_capacitance.py | every failing capacitance item of the chip's sign-off holds the TDO pad pin alone, which the pending row covers |
 | scripts/antenna_gds.sh | antenna ratios of a GDS by a run-time copy of the kit's antenna deck in which a diode or driver counts only from the metal layer that joins it, with the gates and metal of the macros and channel blocks; every marker fails |
 | scripts/edge_drc.py | the kit's filler tables on every metal and fill shape within 6 um of each channel block's and SRAM's outline, taken whole from the chip's GDS; every marker of filler space to metal (M1Fil.c to TM2Fil.c) fails |
+| scripts/tm2_space.sh | the kit's TM2.bR on a GDS (scripts/tm2_space.drc): TopMetal2 space under 5.0 um beside a line wider than 5.0 um over a run of more than 50 um; every marker fails |
 
 scripts/keepout.py, scripts/scan_list.py, scripts/bond_diagram.py,
 scripts/congestion_map.py and scripts/path_excerpts.py write the keep-out
@@ -224,46 +255,55 @@ map and the worst sign-off paths of each level.
 ## Open items
 
 The two standing misses, TDO pad load and routing layers, stand in
-`signoff/pending` with their reasons. Open in release 1.6:
+`signoff/pending` with their reasons. Open in release 1.7:
 
-- **Release 1.6 layout (S36, S37):** S37 is open only on the TDO pad load
-  and the routing layer row (run 016). Its worst shift and capture path is
-  now the test-mode reset distribution from RST_N, at +0.421 ns against its
-  7 ns limit (S35: +3.200 ns), through a chain of sg13g2_buf_1 from
-  placement.
-- **Not run from an empty build:** S36 and S37 ran in a working build, the
-  channel from its floorplan and the chip from synthesis, and the project
-  checks ran as separate steps beside the sign-off runs rather than as one
-  `make signoff` (run 016 lists them). No second build was compared by
-  checksum.
+- **Antenna markers in the profile SRAM (own check):**
+  scripts/antenna_gds.sh finds 12 markers on S39's and S41's GDS, Ant.b on
+  Metal2 to TopMetal2, at two gates inside the profile SRAM (1701.95 to
+  1702.08, 2252.24 to 2254.825 um), between its B_MEN and B_BIST_MEN pins,
+  and none on S37's. A diode on the B_CLK net beside them (S41) changed
+  nothing, so the gates are on another net. The likeliest is B_MEN and
+  B_REN's net, which has two pin diodes and whose route runs 166 um on
+  Metal2 in S41 against 1.7 um in S37, but the net was not identified.
+  Sign-off's antenna check, which sees the SRAM only through its LEF,
+  passes.
+- **Release 1.7 layout (S38, S41):** besides the antenna markers, S41 is
+  open only on the TDO pad load and the routing layer row (run 017). Its
+  func setup margin is +0.075 ns at the slow corner, against S37's
+  +0.572 ns.
+- **Runs of make signoff:** the `make signoff` at 605bf93 that laid out S38
+  and S39 from an empty build failed on the committed func SDC view, the
+  gating proof's source check and antenna_gds. The first two were mended
+  after it. S41's `make signoff` at 5073c71 ran in a copy of that build,
+  where only the chip's last stages were redone, so its layout does not
+  come from an empty build at that commit. The chip of 1.7 was built once,
+  and no second chip build was compared by checksum.
 - **Fill spacing across the block edges:** sign-off's DRC takes the channel
   out of the chip as a black box and sees neither side of the chip wire to
   channel fill spacing that release 1.5 broke; scripts/edge_drc.py stands
   in, over a band of 6 um around each block and SRAM only. Release 1.5's
   faults lay 1.6 to 2.9 um inside the outline.
-- **Antennas on the GDS:** scripts/antenna_gds.sh finds no marker on S36's
-  or S37's GDS. Its failing case is a small made-up layout; release 1.5's
-  GDS, on which the faults were measured, is not on this machine, so
-  the check was not seen to find them there. The diode step leaves out
-  clock pins and tie-driven pins, and reports 0 clock pins because it
-  passes over pins of type CLOCK before it counts.
+- **Antennas on the GDS:** scripts/antenna_gds.sh finds no marker on the
+  GDS of S36 to S38, and the 12 above on S39's and S41's. Release 1.5's
+  GDS, on which the first faults were measured, is not on this machine, so
+  the check was not seen to find those. The diode step of the detailed
+  route leaves out clock pins and tie-driven pins, and reports 0 clock pins
+  because it passes over pins of type CLOCK before it counts; the last ECO
+  stage puts diodes at the SRAMs' clock pins, but the channel blocks'
+  clock pins have none.
 - **S35's global route** ended with 91 overflows in the column between the
-  channel stacks, S37's with 46, which detailed routing clears; the flow
+  channel stacks, S37's with 46 and S39's with 101, which detailed routing
+  clears; the flow
   routes with `-allow_congestion`.
 - **ECO stage convergence:** each ECO round and the last stage's repair
   round buffer nets that are over their limits, and the faster nets then
   break hold at the channel pins of the same nets, which the next step
-  mends. S29, S31, S35 and S37 ended at +0.030, +0.032, +0.031 and
-  +0.039 ns of hold after the last stage's test steps.
+  mends. S29, S31, S35, S37, S39 and S41 ended at +0.030, +0.032, +0.031,
+  +0.039, +0.036 and +0.035 ns of hold after the last stage's test steps;
+  S39's needed two delay cells in its test step, after a shift hold of
+  -0.012 ns.
   The last check in each mode after the last step is the final database's
   own extraction, not a further repair.
-- **Erratum E9 (case i fails):** a HOST access met by TRST_N within about
-  two CLK periods of its launch and then by a separate RST_N is lost with
-  neither DROPPED bit set, because RST_N clears the status DROPPED that
-  TRST_N set, and a TRST_N after RST_N's reset entry clears DROPPED of HOST
-  in the same way. Case i of tests/host_reset loses 24, 22 and 23 of 40
-  writes at seeds 1 to 3. It is left out of `make ci` and `make signoff`
-  and runs when named. The integration notes give the workaround.
 - **Host reset coverage:** a read cut by TRST_N alone returns RDATA 0 with
   no flag, as interface section 7 states, and no case holds it. On the fixed
   RTL no read of cases d and e is carried out, so the own-word check has
@@ -273,7 +313,9 @@ The two standing misses, TDO pad load and routing layers, stand in
   where specification section 3.4 asks for the second; no attempt takes the
   first outcome on the current RTL. Case h launches snapshot writes alone,
   with the core idle, no RST_N holding two TCK rises and no TRST_N at or
-  after the tck half's reset entry.
+  after the tck half's reset entry. Cases i and j launch snapshot writes
+  alone with TCK running, case i with TCK up to 4 MHz. No case applies a
+  third reset, or clears a flag between the two resets.
 - **TDO pending row:** sign-off's capacitance items each hold every pin of
   a mode and corner, so the TDO row covers whole items.
   scripts/pending_capacitance.py, a step of `make signoff`, fails on any
