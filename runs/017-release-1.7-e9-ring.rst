@@ -168,12 +168,15 @@ in a copy of S38 and S39's build: the channel's last stage ran again and
 wrote the same database, and the chip's last stage, final check and GDS
 were redone from S39's ECO rounds, with 11 diodes, one at each SRAM clock
 pin. antenna_gds.sh on S41's GDS still gives the same 12 markers at the same
-two gates, so they are not on the B_CLK net. The likeliest net is B_MEN and
-B_REN's (net6605), whose pins lie 0.5 and 3.6 um from B_CLK's: it has two
-pin diodes 14 um below the SRAM, but its route runs 166 um on Metal2, 212 um
-on Metal3 and 338 um on Metal4 in S41, against 1.7, 22.7 and 115 um in S37,
-with its driver 500 um away. B_ADDR[0] and B_ADDR[1] run the same way. The
-net behind the two gates was not identified, and the markers stay open.
+two gates, so they are not on the B_CLK net. Traced in the SRAM's own GDS
+(poly, contact, Metal1, Via1 and Metal2 from the gate box), the two gates
+join the B_ADDR<0> pin label at the SRAM's south edge over 32 um of Metal2.
+The chip net of B_ADDR[0] (net6623) has its pin diode 14 um below the SRAM,
+and LVS finds the net whole, yet the check counts no diode for the two gates
+on any layer. Its route runs 191 um on Metal2, 210 um on Metal3 and 322 um
+on Metal4 in S41, against 14, 2 and 111 um (with 79 um on Metal5 and 220 um
+on TopMetal1) in S37, from a buffer 500 um away. Why the diode does not
+count was not found, and the markers stay open.
 The comment of eco_fix.tcl that named the B_CLK net was corrected after S41;
 the stage's commands are those of 5073c71.
 
@@ -205,8 +208,8 @@ change documents, records, a comment of eco_fix.tcl and pending text.
 6. Open
 =======
 
-- The 12 antenna_gds markers at two gates inside the profile SRAM, on a net
-  not identified (section 4). Sign-off's antenna check passes, since it
+- The 12 antenna_gds markers at two gates inside the profile SRAM, on its
+  B_ADDR[0] input, whose pin diode the check does not count (section 4). Sign-off's antenna check passes, since it
   sees the SRAM only through its LEF.
 - S41's layout comes from S39's ECO rounds in a copy of the empty build at
   605bf93, not from an empty build at 5073c71. The chip of 1.7 was built

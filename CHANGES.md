@@ -33,8 +33,9 @@ a new layout of the chip from an empty build. The channel is unchanged.
   diodes of the detailed route stage leave clock nets out (5073c71). On
   S39's GDS, scripts/antenna_gds.sh found 12 Ant.b markers at two gates
   inside the profile SRAM, beside its B_CLK pin, and none on S37's GDS,
-  checked again. The clock diodes did not remove them (S41), so they stay
-  open.
+  checked again. The clock diodes did not remove them (S41): the gates are
+  on the SRAM's B_ADDR[0] input, whose pin diode the check does not count,
+  and they stay open.
 - The gating proof gives the 1.3 copy of the sequencer the same DROPPED
   clear (tests/gating/seq_flag_clear.patch), and the committed func SDC view
   carries the new register names (4bd9fd9, 4e6a11f).

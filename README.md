@@ -73,16 +73,17 @@ together (commit d0ab89a, record runs/017-release-1.7-e9-ring.rst). The
 chip's core ring lines on TopMetal2 are 5.0 um apart to meet the kit's
 recommended TM2.bR (605bf93). `make signoff` at 605bf93, from an empty
 build in a fresh clone, laid out S38 (channel) and S39 (chip). It found three
-faults, mended after it: the committed func SDC view, whose register names
+faults, two of them mended after it: the committed func SDC view, whose register names
 the new RTL changed (4e6a11f), the gating proof's source check, which did
-not admit the E9 wiring (4bd9fd9), and an antenna ratio over the kit's limit
-on the profile SRAM's clock net, which the pin diodes leave out
-(scripts/antenna_gds.sh, 12 markers at two gates inside the profile SRAM).
-The last ECO stage now puts a diode beside every SRAM clock pin (5073c71),
+not admit the E9 wiring (4bd9fd9), and antenna ratios over the kit's limit
+at two gates inside the profile SRAM beside its clock pin
+(scripts/antenna_gds.sh, 12 markers). The pin diodes leave clock nets out,
+so the last ECO stage now puts a diode beside every SRAM clock pin
+(5073c71),
 and `make signoff` ran again at 5073c71 in a copy of that build, where only
 the chip's last ECO stage, final check and GDS were redone (S41). The clock
-diodes did not remove the 12 markers, so the gates are on another net of
-that SRAM, and the chip of 1.7 is open on them. S38 is **SIGNOFF PASS** (29
+diodes did not remove the 12 markers: the gates are on the SRAM's
+B_ADDR[0] input, and the chip of 1.7 is open on them. S38 is **SIGNOFF PASS** (29
 passed), its stage outputs equal to S36's. S41 is SIGNOFF OPEN (30 passed),
 open only on its two standing rows, as 1.2 to 1.6 are, with the kit's extra
 rules clean: setup +0.075 ns in func and +0.446 ns in shift and capture,
@@ -260,13 +261,14 @@ The two standing misses, TDO pad load and routing layers, stand in
 - **Antenna markers in the profile SRAM (own check):**
   scripts/antenna_gds.sh finds 12 markers on S39's and S41's GDS, Ant.b on
   Metal2 to TopMetal2, at two gates inside the profile SRAM (1701.95 to
-  1702.08, 2252.24 to 2254.825 um), between its B_MEN and B_BIST_MEN pins,
-  and none on S37's. A diode on the B_CLK net beside them (S41) changed
-  nothing, so the gates are on another net. The likeliest is B_MEN and
-  B_REN's net, which has two pin diodes and whose route runs 166 um on
-  Metal2 in S41 against 1.7 um in S37, but the net was not identified.
-  Sign-off's antenna check, which sees the SRAM only through its LEF,
-  passes.
+  1702.08, 2252.24 to 2254.825 um), and none on S37's. Traced in the SRAM's
+  GDS, the gates join its B_ADDR[0] pin over 32 um of the SRAM's own
+  Metal2. That net has its pin diode 14 um below the pin, yet the check
+  counts no diode for it on any layer, and its route runs 191 um on Metal2,
+  210 um on Metal3 and 322 um on Metal4 (S37: 14, 2 and 111 um). Why the
+  diode does not count was not found. A diode on the B_CLK net (S41)
+  changed nothing. Sign-off's antenna check, which sees the SRAM only
+  through its LEF, passes.
 - **Release 1.7 layout (S38, S41):** besides the antenna markers, S41 is
   open only on the TDO pad load and the routing layer row (run 017). Its
   func setup margin is +0.075 ns at the slow corner, against S37's
