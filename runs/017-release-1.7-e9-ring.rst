@@ -194,8 +194,16 @@ sign-off     SIGNOFF OPEN, 30 passed, open only on the two standing rows
              3, crossings 22 of 22, faults 6 of 6, cell area 439,567 um2 in
              25,369 placed cells
 channel      SIGNOFF PASS, 29 passed, the same figures as S38
-antenna_gds  chip: the same 12 markers as S39's (open); channel: 0
+antenna_gds  chip: the same 12 markers as S39's, 655 s (open); channel: 0
+make         94.7 minutes, 53 passed and 1 failed (antenna-chip); gating 8
+signoff      of 8 units, host_reset 30 of 30 on the RTL and 10 of 10 on
+             S41's routed netlists, scan_capture 7,639 of 7,639 flops, flat
+             timing met in every mode and corner, tm2_space 0 markers at
+             both levels, edge_drc and every failing case pass
 ============ ================================================================
+
+chip_final_s41.png in this folder is S41's routed chip, drawn by the GDS
+stage, and paths_chip_s41.txt its worst sign-off paths.
 
 5. Continuous integration
 =========================

@@ -519,6 +519,15 @@ folder.
      - 101 global
      - 0 (deck)
      - 439,587
+   * - S41
+     - chip
+     - 1.7, sign-off
+     - +0.075
+     - 0.000
+     - +0.035 fast
+     - 101 global
+     - 0 (deck)
+     - 439,567
 
 Records:
 
