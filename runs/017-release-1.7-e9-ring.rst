@@ -172,8 +172,10 @@ two gates, so they are not on the B_CLK net. Traced in the SRAM's own GDS
 (poly, contact, Metal1, Via1 and Metal2 from the gate box), the two gates
 join the B_ADDR<0> pin label at the SRAM's south edge over 32 um of Metal2.
 The chip net of B_ADDR[0] (net6623) has its pin diode 14 um below the SRAM,
-and LVS finds the net whole, yet the check counts no diode for the two gates
-on any layer. Its route runs 191 um on Metal2, 210 um on Metal3 and 322 um
+and LVS finds the net whole. Traced in S41's GDS within 20 um of the pin,
+the net's Metal2 from the SRAM pin reaches the diode's Metal1 pin through
+Via1, so the diode is wired beside the pin, yet the check counts no diode
+for the two gates on any layer. Its route runs 191 um on Metal2, 210 um on Metal3 and 322 um
 on Metal4 in S41, against 14, 2 and 111 um (with 79 um on Metal5 and 220 um
 on TopMetal1) in S37, from a buffer 500 um away. Why the diode does not
 count was not found, and the markers stay open.

@@ -263,8 +263,9 @@ The two standing misses, TDO pad load and routing layers, stand in
   Metal2 to TopMetal2, at two gates inside the profile SRAM (1701.95 to
   1702.08, 2252.24 to 2254.825 um), and none on S37's. Traced in the SRAM's
   GDS, the gates join its B_ADDR[0] pin over 32 um of the SRAM's own
-  Metal2. That net has its pin diode 14 um below the pin, yet the check
-  counts no diode for it on any layer, and its route runs 191 um on Metal2,
+  Metal2. That net has its pin diode 14 um below the pin, joined to the
+  pin's Metal2 through Via1 in S41's GDS, yet the check counts no diode for
+  it on any layer, and its route runs 191 um on Metal2,
   210 um on Metal3 and 322 um on Metal4 (S37: 14, 2 and 111 um). Why the
   diode does not count was not found. A diode on the B_CLK net (S41)
   changed nothing. Sign-off's antenna check, which sees the SRAM only
