@@ -212,7 +212,7 @@ stage, and paths_chip_s41.txt its worst sign-off paths.
 
 ``.ci/run`` in a clean clone with an empty HOME passed 29 of 31 steps at
 48a023d (1,496 s), failing on gating and gating-bad as above, and 31 of 31
-at 4bd9fd9 (1,577 s) and at 5073c71 (1,598 s). The commits after 5073c71
+at 4bd9fd9 (1,577 s), at 5073c71 (1,598 s) and at 56280a0 (1,501 s). The commits after 5073c71
 change documents, records, a comment of eco_fix.tcl and pending text.
 
 6. Open
