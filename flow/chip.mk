@@ -173,6 +173,16 @@ export PIN_DIODE_DRIVERS   := obb_channel
 # The last ECO stage puts a diode beside each SRAM clock pin, which the pin
 # diodes leave out with the clock nets (eco_fix.tcl).
 export ECO_CLOCK_DIODE_MASTERS := RM_IHPSG13_*
+# A signal input of these masters whose ratio without a diode, as
+# check_antennas reads it, is over the limit less this margin (in %) gets a
+# buffer beside the pin in the last ECO stage (eco_fix.tcl). A pin diode
+# counts only from the metal that joins it, and the router may join it
+# through the layer above: in S41 the profile SRAM's B_ADDR[0] had its diode
+# on Metal3, check_antennas read 189.6 on Metal2 against 200, and the GDS,
+# with the SRAM's own wire, read 234 (antenna_gds.sh). The next macro pin
+# read 119 in check_antennas.
+export ECO_MACRO_ANTENNA_MASTERS := RM_IHPSG13_*
+export ECO_MACRO_ANTENNA_MARGIN  := 30
 # In run S2 antenna repair stopped on global-route congestion (GRT-0232).
 # With the wider gap and the column's capacity it repairs at global route.
 export ANTENNA_ITERATIONS  := 3

@@ -1,5 +1,6 @@
 # ============================================================================
-# eco_fix.tcl : diodes, fanout and channel pin hold on the routed database
+# eco_fix.tcl : diodes, macro input buffers, fanout and channel pin hold on
+#               the routed database
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -187,25 +188,49 @@ proc block_output_nets { } {
   return $nets
 }
 
+# Instances of the masters that match any of the patterns
+proc listed_instances { patterns } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $master_name] } {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Lower left corner for a cell of this size beside a macro pin, outside the
+# macro's halo on the macro's edge nearest the pin
+proc beside_macro_pin { iterm width height } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr { round(($::env(MACRO_HALO) + 0.5) * $dbu) }]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set cx [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set cy [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set gaps [list \
+    [expr { $cx - [$box xMin] }] west [expr { [$box xMax] - $cx }] east \
+    [expr { $cy - [$box yMin] }] south [expr { [$box yMax] - $cy }] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    west  { return [list [expr { [$box xMin] - $halo - $width }] [expr { $cy - $height / 2 }]] }
+    east  { return [list [expr { [$box xMax] + $halo }]          [expr { $cy - $height / 2 }]] }
+    south { return [list [expr { $cx - $width / 2 }]             [expr { [$box yMin] - $halo - $height }]] }
+    north { return [list [expr { $cx - $width / 2 }]             [expr { [$box yMax] + $halo }]] }
+  }
+}
+
 # Macro clock pins without a diode
 # The detailed route stage's pin diodes leave clock nets out, but a macro's
 # clock pin joins a gate inside the macro that check_antennas does not see.
 # The SRAMs' clock branch nets drive two pins at most, so the diode is a
 # light load there.
 proc macro_clock_pins { masters diode } {
-  set block [ord::get_db_block]
   set pins {}
-  foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    set listed 0
-    foreach pattern $masters {
-      if { [string match $pattern $master_name] } {
-        set listed 1
-      }
-    }
-    if { !$listed } {
-      continue
-    }
+  foreach inst [listed_instances $masters] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set mterm [$iterm getMTerm]
@@ -231,16 +256,75 @@ proc macro_clock_pins { masters diode } {
   return $pins
 }
 
+# Macro inputs near their antenna limit without a diode
+# A pin diode counts only from the metal that joins it, and the router may
+# join it through the layer above the pin, so that the pin's wire on its own
+# layer has no diode while it is etched. check_antennas judges that wire
+# against the limit without a diode, but with the LEF's gate area and less
+# wire than the GDS holds: in S41 it read 189.6 on Metal2 against 200 at the
+# profile SRAM's B_ADDR[0], where antenna_gds.sh read 234 on the GDS. Each
+# signal input of a listed master whose cumulative ratio, where the limit is
+# the one without a diode, is over that limit less the margin is returned
+# with its layer and ratio, and gets a buffer beside it: its own net is then
+# only the short wire from the buffer's output, whose diffusion joins it on
+# Metal1.
+proc macro_antenna_pins { masters margin } {
+  set iterms [dict create]
+  set nets [dict create]
+  foreach inst [listed_instances $masters] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        continue
+      }
+      dict set iterms "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+      dict set nets [$net getName] 1
+    }
+  }
+  set found {}
+  foreach name [lsort [dict keys $nets]] {
+    utl::redirectStringBegin
+    check_antennas -net $name -verbose
+    set report [utl::redirectStringEnd]
+    set pin ""
+    set layer ""
+    set ratio ""
+    set worst ""
+    foreach line [split $report "\n"] {
+      if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+        if { ![dict exists $iterms $pin] } {
+          set pin ""
+        }
+      } elseif { [regexp {^\s*Layer:\s+(\S+)} $line -> layer] } {
+      } elseif { [regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> ratio] } {
+      } elseif { $pin ne "" && [regexp {^\s*Required ratio:\s+(\S+)\s+\(Cumulative area\)} $line -> required] } {
+        if { $required > 0 && $ratio > $required * (1.0 - $margin / 100.0) } {
+          dict set worst $pin [list [dict get $iterms $pin] $layer $ratio $required]
+        }
+      }
+    }
+    if { $worst ne "" } {
+      lappend found {*}[dict values $worst]
+    }
+  }
+  return $found
+}
+
 set antenna [antenna_nets $reports/6_fix_antenna_before.rpt]
 set fanout [fanout_pins]
 set hold_pins [block_hold_pins $::env(ECO_BLOCK_HOLD_MARGIN) $::env(ECO_MEND_SETUP)]
 set block_outputs [block_output_nets]
 set clock_pins [macro_clock_pins $::env(ECO_CLOCK_DIODE_MASTERS) $diode]
+set macro_pins [macro_antenna_pins $::env(ECO_MACRO_ANTENNA_MASTERS) $::env(ECO_MACRO_ANTENNA_MARGIN)]
 puts "Antenna nets after the ECO rounds: [llength $antenna], pins over fanout: [llength $fanout],\
   channel pins under the hold margin: [llength $hold_pins], channel outputs over slew or load: [dict size $block_outputs],\
-  macro clock pins without a diode: [llength $clock_pins]"
+  macro clock pins without a diode: [llength $clock_pins], macro inputs near their antenna limit: [llength $macro_pins]"
+foreach entry $macro_pins {
+  lassign $entry iterm layer ratio required
+  puts "Macro input [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $ratio on $layer without a diode, limit $required"
+}
 if { [llength $antenna] == 0 && [llength $fanout] == 0 && [llength $hold_pins] == 0 && [dict size $block_outputs] == 0
-     && [llength $clock_pins] == 0 } {
+     && [llength $clock_pins] == 0 && [llength $macro_pins] == 0 } {
   exit
 }
 
@@ -367,23 +451,8 @@ foreach name $antenna {
 # nearest edge
 set index 0
 foreach iterm $clock_pins {
-  set halo [expr { round(($::env(MACRO_HALO) + 0.5) * $dbu) }]
   set net [$iterm getNet]
-  set box [[$iterm getInst] getBBox]
-  set pin [$iterm getBBox]
-  set cx [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-  set cy [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set gaps [list \
-    [expr { $cx - [$box xMin] }] west [expr { [$box xMax] - $cx }] east \
-    [expr { $cy - [$box yMin] }] south [expr { [$box yMax] - $cy }] north]
-  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
-    west  { set x [expr { [$box xMin] - $halo - $width }]; set y [expr { $cy - $height / 2 }] }
-    east  { set x [expr { [$box xMax] + $halo }];          set y [expr { $cy - $height / 2 }] }
-    south { set x [expr { $cx - $width / 2 }];              set y [expr { [$box yMin] - $halo - $height }] }
-    north { set x [expr { $cx - $width / 2 }];              set y [expr { [$box yMax] + $halo }] }
-  }
+  lassign [beside_macro_pin $iterm [$master getWidth] [$master getHeight]] x y
   while { [$block findInst eco_clock_diode_$index] ne "NULL" } {
     incr index
   }
@@ -393,6 +462,31 @@ foreach iterm $clock_pins {
   [$inst findITerm A] connect $net
   puts "Diode eco_clock_diode_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
   lappend touched [$net getName]
+}
+
+# Buffer beside each macro input near its antenna limit, outside the
+# macro's halo on its nearest edge
+set buffer [[ord::get_db] findMaster $::env(ECO_FANOUT_BUFFER)]
+set index 0
+foreach entry $macro_pins {
+  lassign $entry iterm layer ratio required
+  set net [$iterm getNet]
+  set name [$net getName]
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  lassign [beside_macro_pin $iterm [$buffer getWidth] [$buffer getHeight]] x y
+  while { [$block findInst eco_macro_antenna_$index] ne "NULL" } {
+    incr index
+  }
+  insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins [list [dict get $sta_pins $iterm]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_macro_antenna_$index -net_name eco_macro_antenna_net_$index
+  puts "Buffer eco_macro_antenna_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name:\
+    $ratio on $layer before, setup slack [format %.3f [get_property [dict get $sta_pins $iterm] slack_max]] ns"
+  lappend touched $name eco_macro_antenna_net_$index
+  incr index
 }
 
 # Only the new cells move in legalizing
@@ -437,6 +531,12 @@ for { set pass 1 } { [llength $antenna] > 0 && $pass <= 3 } { incr pass } {
 
 set antenna [antenna_nets $reports/6_fix_antenna_after.rpt]
 set fanout [fanout_pins]
-puts "After the fixes: antenna nets [llength $antenna], pins over fanout: [llength $fanout]"
+set macro_pins [macro_antenna_pins $::env(ECO_MACRO_ANTENNA_MASTERS) $::env(ECO_MACRO_ANTENNA_MARGIN)]
+puts "After the fixes: antenna nets [llength $antenna], pins over fanout: [llength $fanout],\
+  macro inputs near their antenna limit: [llength $macro_pins]"
+foreach entry $macro_pins {
+  lassign $entry iterm layer ratio required
+  puts "Macro input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] still near its limit: $ratio on $layer, limit $required"
+}
 write_db $build/6_eco.odb
 file copy -force $reports/6_eco_drc.rpt $reports/6_route_drc.rpt
