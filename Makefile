@@ -151,7 +151,7 @@ SETTINGS_eco       := ROUTING_LAYERS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGI
                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MEND_SETUP CLOCK_SINK_REACH ECO_STAGE_SLEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW
 SETTINGS_fix       := ROUTING_LAYERS FILL_CELLS GROUTE_ARGS ANTENNA_ITERATIONS ANTENNA_MARGIN ECO_FANOUT_BUFFER ECO_BLOCK_HOLD_MARGIN ECO_BLOCK_HOLD_CELL \
                       ECO_HOLD_BLOCKS ECO_MEND_SETUP WIRE_MODEL ECO_CLOCK_DIODE_MASTERS \
-                      ECO_MACRO_ANTENNA_MASTERS ECO_MACRO_ANTENNA_MARGIN
+                      ECO_MACRO_ANTENNA_MASTERS ECO_MACRO_ANTENNA_MARGIN ECO_FIX_ROUNDS
 SETTINGS_stream    := CELL_GDS FILL_LAYERS FILL_EDGE FILL_ORIGIN_STEPS $(STREAM_SETTINGS)
 
 FORCE:
@@ -250,8 +250,8 @@ $(B)/6_eco.rounds: $(B)/5_route.odb $(B)/eco.stamp
 # Diodes and fanout splits for what the last route left, then the final
 # database. The stage extracts the rounds' database again first, since its
 # own checks overwrite the parasitics. The fix routes nets again, so all
-# three modes are checked once more, with one more repair round and its test
-# steps where a check misses.
+# three modes are checked once more, and while a check misses, up to
+# ECO_FIX_ROUNDS more repair rounds run, each with its checks and test steps.
 $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
 	cp $(B)/6_rounds.odb $(B)/6_eco.odb
 	SIGNOFF_MODE=func ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/logs/6_fix.log
@@ -260,7 +260,11 @@ $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
 	for mode in func shift capture; do \
 	  SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
 	done
-	if cat $(B)/6_eco.status $(B)/6_eco_shift.status $(B)/6_eco_capture.status | grep -q unmet; then \
+	rounds=0; \
+	while cat $(B)/6_eco.status $(B)/6_eco_shift.status $(B)/6_eco_capture.status | grep -q unmet \
+	      && [ $$rounds -lt $(ECO_FIX_ROUNDS) ]; do \
+	  rounds=$$((rounds + 1)); \
+	  echo "Fix repair round $$rounds" | tee -a $(B)/logs/6_fix.log; \
 	  ECO_STEP=repair $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
 	  for mode in func shift capture; do \
 	    SIGNOFF_MODE=$$mode ECO_STEP=check $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
@@ -268,7 +272,7 @@ $(B)/6_final.odb: $(B)/6_eco.rounds $(B)/fix.stamp
 	  for mode in shift capture; do \
 	    SIGNOFF_MODE=$$mode ECO_STEP=test $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_fix.log || exit 1; \
 	  done; \
-	fi
+	done
 	ECO_STEP=final $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(B)/logs/6_eco.log
 
 # A block's fill goes into its own GDS, which is the layout the chip reads

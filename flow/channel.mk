@@ -99,6 +99,9 @@ export PIN_DIODE_DRIVERS   :=
 export ECO_CLOCK_DIODE_MASTERS :=
 export ECO_MACRO_ANTENNA_MASTERS :=
 export ECO_MACRO_ANTENNA_MARGIN  := 30
+# Repair rounds of the last ECO stage after its own route, while a check
+# misses (as at the chip)
+export ECO_FIX_ROUNDS            := 2
 export ANTENNA_ITERATIONS  := 5
 export ANTENNA_MARGIN      := 20
 export GROUTE_ARGS         := 

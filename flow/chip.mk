@@ -183,6 +183,10 @@ export ECO_CLOCK_DIODE_MASTERS := RM_IHPSG13_*
 # read 119 in check_antennas.
 export ECO_MACRO_ANTENNA_MASTERS := RM_IHPSG13_*
 export ECO_MACRO_ANTENNA_MARGIN  := 30
+# Repair rounds of the last ECO stage after its own route, while a check
+# misses. In S42 the one repair round there mended two loads at 0.30 pF with
+# two buffers, and hold at fast then read -0.015 ns after their route.
+export ECO_FIX_ROUNDS            := 2
 # In run S2 antenna repair stopped on global-route congestion (GRT-0232).
 # With the wider gap and the column's capacity it repairs at global route.
 export ANTENNA_ITERATIONS  := 3
