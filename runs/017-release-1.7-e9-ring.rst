@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 017-release-1.7-e9-ring.rst : runs S38 and S39, erratum E9 and TM2.bR
+.. 017-release-1.7-e9-ring.rst : runs S38 to S44, erratum E9 and TM2.bR
 .. ===========================================================================
 
 ======================================================================
@@ -26,6 +26,12 @@ S40    both      4e6a11f     ``make signoff`` again in a copy of S38 and S39's b
 S41    chip      5073c71     ``make signoff`` again in another copy of that build:
                              the last ECO stage, the final check and GDS redone
                              with a diode beside each SRAM clock pin
+S42    chip      b22eb15     ``make chip-final`` in a copy of S41's build: the last
+                             ECO stage redone with a buffer beside each SRAM input
+                             near its antenna limit
+S43    channel   0c941ff     ``make signoff`` from an empty build in a fresh clone,
+                             the channel's part
+S44    chip      0c941ff     the same ``make signoff``, the chip's part
 =====  ========  ==========  ==========================================================
 
 1. Erratum E9
@@ -207,24 +213,136 @@ signoff      of 8 units, host_reset 30 of 30 on the RTL and 10 of 10 on
 chip_final_s41.png in this folder is S41's routed chip, drawn by the GDS
 stage, and paths_chip_s41.txt its worst sign-off paths.
 
-5. Continuous integration
+5. The diode joined through Metal3 (S42)
+========================================
+
+The markers were traced again on S41's GDS with KLayout's netlist
+extractor, connecting the layers one at a time from the gate up, as the
+deck does. Up to Metal2, the two gates' net holds 46.9 um2 of Metal2,
+running from the SRAM's own wire down through the B_ADDR[0] pin to
+y = 2034 um, 220 um in all, and no diffusion: the deck's report gives
+Metal1 0.91 and Metal2 233.6 against the gate area, 234.5 in all against
+200. The pin diode's Via1 lands on a piece of Metal2 of its own, which
+joins the pin's Metal2 only through Via2, a Metal3 jog and Via2 again, at
+y = 2209.5 um, so the diode's 2.0 um2 joins the net at Metal3. The trace of
+section 4, within 20 um of the pin, took that piece for the pin's Metal2.
+check_antennas judges the same wire with the diode joined at Metal3 too,
+and reads 189.58 on Metal2 against the limit of 200 without a diode, so it
+passes: it counts the SRAM's gate area from its LEF (0.20085 um2) and less
+Metal2 than the GDS holds.
+
+The last ECO stage now reads check_antennas -verbose on the net of each
+signal input of ECO_MACRO_ANTENNA_MASTERS (the SRAMs at the chip, none at
+the channel), and puts a buffer (ECO_FANOUT_BUFFER, sg13g2_buf_4) beside
+each pin whose ratio on a layer with the limit without a diode is over that
+limit less ECO_MACRO_ANTENNA_MARGIN, 30% (b22eb15). The pin's net is then
+the buffer's short output wire, whose diffusion joins it at Metal1. On
+S41's database the rule lists B_ADDR[0] alone: the next SRAM inputs read
+119.2, 118.4 and 105.6, and the rest 72.5 or less.
+
+S42 is ``make chip-final`` at b22eb15 in a copy of S41's build. The
+channel's last stage ran again and wrote the same database and timing
+views (by MD5). The chip's last stage started from S39's ECO rounds, as
+S41's did:
+
+============ ================================================================
+step         S42 (chip, ``make chip-final`` at b22eb15)
+============ ================================================================
+last stage   B_ADDR[0] listed at 189.58 on Metal2, setup slack 4.828 ns at
+             the pin; its buffer placed at (1701.60, 2207.52) beside the
+             pin diode; 108 channel pin delay cells and 11 SRAM clock
+             diodes as in S41
+after its    func +0.069/+0.035 ns, shift and capture +0.452/+0.035 ns; two
+route        loads at 0.30 pF against 0.30 (place8440/X and
+             u_core.u_xbar.rep_rdata[50]_reg/Q), which S41's route had not
+             left
+repair       two buffers for the two loads; after their route hold read
+round        -0.015 ns in all three modes; the shift test step mended it,
+             and capture then read +0.035 ns
+final        setup +0.072 ns, hold +0.031 ns (fast), +0.109 ns (slow)
+antennas     check_antennas: B_ADDR[0]'s net 14.68 on Metal2 with the
+             buffer's diffusion, the driver's net 0.73 on Metal2;
+             antenna_gds.sh on S42's GDS 0 markers (644 s, 8 threads)
+views        make release on S42: the func, shift and capture SDC views
+             equal to the committed ones
+============ ================================================================
+
+The stage ran one repair round after its own route, and the round's test
+steps mended its hold miss. The stage now runs up to ECO_FIX_ROUNDS (2)
+repair rounds while a check misses, the checks being those after each
+round's repair (0c941ff). A ``make signoff`` at b22eb15, started beside
+S42, was stopped in its channel stages when S42's repair round read
+-0.015 ns, and has no run name.
+
+6. make signoff at 0c941ff (S43, S44)
+=====================================
+
+``make signoff`` ran from an empty build in a fresh clone at 0c941ff, with
+the lock in place, in 228 minutes (13,651 s): 53 steps passed and 1
+failed, flat-timing.
+
+============ ================================================================
+stage        result
+============ ================================================================
+channel      every stage output equal to S38's, 20 of 20 by MD5
+             (runs/stage_checksums_1.7.txt); SIGNOFF PASS, 29 passed, setup
+             +0.116 ns, hold +0.058 ns, 3.452 mW
+chip to the  every stage output equal to S39's from synthesis to the routed
+rounds       database (8 of 8 in the table), and the ECO rounds' database
+             6_rounds.odb equal by MD5; detailed route 3,700 s
+last stage   as in S42 up to its first repair round: B_ADDR[0] listed at
+             189.58 and buffered, the first repair round's hold of
+             -0.015 ns mended by its shift test step; the second round found
+             nothing to repair and routed no net; final check +0.072 ns
+             setup, +0.031 ns hold
+chip         SIGNOFF OPEN, 30 passed, open only on the two standing rows
+sign-off     (TDO pad load, routing tool row): setup +0.072 ns (func,
+             slow), +0.452 ns (shift and capture), hold +0.031 ns (fast,
+             every mode), clock slew 78.9 ps, 22.50 mW, IR drop 0.18%, DRC
+             with the kit's extra rules 0 markers (1,209 s), LVS clean
+             (649 s), crossings 22 of 22, faults 6 of 6, mutants 2 of 2,
+             cell area 439,656 um2
+antenna_gds chip: 0 markers (683 s, 8 threads); channel: 0 markers (82 s)
+============ ================================================================
+
+flat-timing failed: through the channel netlists, hold at the fast corner
+is -0.010 ns in func, shift and capture, from u_core.u_xbar.rep_rdata[50]_reg
+over eco_drive_013161 (sg13g2_buf_8) to channel 1's rep_word_q[50]_reg.
+Sign-off, through the channel's timing view, reads +0.031 ns on the same
+path, the chip's worst hold. The buffer is the first repair round's, for
+the register's 0.30 pF load; the stage's delay cells at channel pins under
+0.10 ns of hold (ECO_BLOCK_HOLD_MARGIN) go in before its own route, and the
+repair rounds and test steps judge hold against ECO_HOLD_MARGIN through the
+view alone. Every other step passed, among them edge_drc, tm2_space on both
+levels (0 markers), scan_capture, host_reset on the RTL (30 of 30) and on
+S44's routed netlists (10 of 10), keep_bad and gating (8 of 8 units). The 7 chip files
+of the last ECO stage and after differ from S39's, as the stage changed
+between the two builds. chip_final_s44.png in this folder is
+S44's routed chip, drawn by the GDS stage, and paths_chip_s44.txt its worst
+sign-off paths.
+
+7. Continuous integration
 =========================
 
 ``.ci/run`` in a clean clone with an empty HOME passed 29 of 31 steps at
 48a023d (1,496 s), failing on gating and gating-bad as above, and 31 of 31
-at 4bd9fd9 (1,577 s), at 5073c71 (1,598 s) and at 56280a0 (1,501 s). The commits after 5073c71
-change documents, records, a comment of eco_fix.tcl and pending text.
+at 4bd9fd9 (1,577 s), at 5073c71 (1,598 s), at 56280a0 (1,501 s) and at
+0c941ff (1,557 s). The commits after 0c941ff change documents, records and
+pending text.
 
-6. Open
+8. Open
 =======
 
-- The 12 antenna_gds markers at two gates inside the profile SRAM, on its
-  B_ADDR[0] input, whose pin diode the check does not count (section 4). Sign-off's antenna check passes, since it
-  sees the SRAM only through its LEF.
-- S41's layout comes from S39's ECO rounds in a copy of the empty build at
-  605bf93, not from an empty build at 5073c71. The chip of 1.7 was built
-  once, and no second build was compared by checksum.
-- The func setup margin is +0.075 ns (S37: +0.572 ns) and hold +0.035 ns,
+- S44's flat hold of -0.010 ns at channel 1's rep_word[50] (section 6):
+  the project's flat_timing check fails on the release layout, so S44 does
+  not meet every figure stated before.
+
+- The last ECO stage judges an SRAM input by check_antennas, which read
+  189.58 where the GDS read 234.5, and buffers a pin over 70% of the limit
+  without a diode. The margin rests on one net; antenna_gds.sh, a step of
+  ``make signoff``, remains the check on the GDS. The channel blocks'
+  inputs are not judged this way.
+- The func setup margin is +0.072 ns (S37: +0.572 ns) and hold +0.031 ns,
   with nothing spare beyond sign-off's margins.
 - The channel blocks' clock pins have no diode.
 - TM2.bR is judged by scripts/tm2_space.drc alone, since the kit's deck

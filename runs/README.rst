@@ -528,6 +528,24 @@ folder.
      - 101 global
      - 0 (deck)
      - 439,567
+   * - S42
+     - chip
+     - 1.7, last ECO stage
+     - +0.072
+     - 0.000
+     - +0.031 fast
+     - 101 global
+     - 0 (router)
+     - 439,657
+   * - S44
+     - chip
+     - 1.7, sign-off
+     - +0.072
+     - 0.000
+     - +0.031 fast
+     - 101 global
+     - 0 (deck)
+     - 439,656
 
 Records:
 
@@ -565,10 +583,11 @@ Records:
 * 016-release-1.6-fill-antenna.rst: S36 and S37, the channel's abstract over
   its whole outline, antenna diodes at the blocks' and SRAMs' pins, the
   kit's extra rules at the chip, and the GDS checks antenna_gds and edge_drc.
-* 017-release-1.7-e9-ring.rst: S38 to S41, erratum E9 in the host
+* 017-release-1.7-e9-ring.rst: S38 to S44, erratum E9 in the host
   crossing's DROPPED flags, the core ring on TopMetal2 5.0 um apart for
-  TM2.bR, ``make signoff`` from an empty build, and diodes at the SRAM clock
-  pins.
+  TM2.bR, ``make signoff`` from an empty build, diodes at the SRAM clock
+  pins, and buffers at SRAM inputs whose pin diode joins through the layer
+  above.
 
 R2 and E1 ran at commit 0bb09e5 with the earlier synthesis, R3 and S1 at
 7428dd6 with the delay mapping of run 005. T1 used views of R2, T2 and T3
@@ -614,7 +633,12 @@ a fresh clone; S38, the channel, has S36's stage checksums and no row. S40,
 ``make signoff`` again at 4e6a11f in a copy of that build, which redid no
 stage, was stopped in its chip sign-off and has no row. S41 is ``make
 signoff`` at 5073c71 in another copy of that build, which redid the chip's
-last ECO stage, final check and GDS from S39's ECO rounds. From R2 on,
+last ECO stage, final check and GDS from S39's ECO rounds. S42 is ``make
+chip-final`` at b22eb15 in a copy of S41's build, which redid the chip's
+last ECO stage and GDS from S39's ECO rounds; its figures are the stage's
+final check. S43 and S44 ran ``make signoff`` at 0c941ff from an empty
+build in a fresh clone; S43, the channel, has S38's stage checksums and no
+row, and S44's chip stages equal S39's through the ECO rounds. From R2 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
 
@@ -622,6 +646,6 @@ P1, G1 and G2 ran before the host crossing became a four-phase handshake
 (commit b93cf1f), P2, P3 and G3 at that commit, and P4 and G4 at commit
 678eee4, C1 and R1 at 7f11895, and P5 and P6 with the wire model and buffer
 chain removal of run 004 at placement. Areas are the placed design area less the macros, from the run's own
-report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31), chip_final_s35.png (S35), chip_final_s37.png (S37), chip_final_s41.png (S41) and channel_final.png (S21)
+report. The layout pictures chip_final.png (S22), chip_final_s28.png (S28), chip_final_s29.png (S29), chip_final_s31.png (S31), chip_final_s35.png (S35), chip_final_s37.png (S37), chip_final_s41.png (S41), chip_final_s44.png (S44) and channel_final.png (S21)
 are drawn by the GDS stage, and chip_place.png is of P4, drawn by
 flow/scripts/image.py from the placed DEF and copied here.

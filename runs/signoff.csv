@@ -29,19 +29,19 @@ channel_eco,timed_endpoints,10362
 channel_eco,wire_length_um,428624
 chip,bench_pass_cycles,9360
 chip,bench_read_latency_cycles,4
-chip,cell_area_um2,439567
+chip,cell_area_um2,439656
 chip,core_area_um2,3.97667e+06
 chip,die_area_um2,7.38229e+06
 chip,excepted_endpoints,18896
 chip,exceptions,29
-chip,hold_slack_ns,0.035455
+chip,hold_slack_ns,0.030985
 chip,max_delays_ns,7
 chip,period_ns,7.142
-chip,power_mw,22.5019
-chip,setup_slack_ns,0.074958
+chip,power_mw,22.5015
+chip,setup_slack_ns,0.071905
 chip,synth_cells,13963
 chip,timed_endpoints,31292
-chip,wire_length_um,2.80989e+06
+chip,wire_length_um,2.80985e+06
 chip_eco,bench_pass_cycles,9360
 chip_eco,bench_read_latency_cycles,4
 chip_eco,cell_area_um2,416218

@@ -30,22 +30,28 @@ a new layout of the chip from an empty build. The channel is unchanged.
   (48a023d). It runs in make ci.
 - The last ECO stage puts a diode beside every SRAM clock pin whose net has
   none (flow/scripts/eco_fix.tcl, ECO_CLOCK_DIODE_MASTERS), since the pin
-  diodes of the detailed route stage leave clock nets out (5073c71). On
-  S39's GDS, scripts/antenna_gds.sh found 12 Ant.b markers at two gates
-  inside the profile SRAM, beside its B_CLK pin, and none on S37's GDS,
-  checked again. The clock diodes did not remove them (S41): the gates are
-  on the SRAM's B_ADDR[0] input, whose pin diode the check does not count,
-  and they stay open.
+  diodes of the detailed route stage leave clock nets out (5073c71).
+- The last ECO stage puts a buffer beside each SRAM signal input whose wire
+  on a layer has no diode yet and is over the antenna limit without a diode
+  less 30%, as check_antennas reads it (ECO_MACRO_ANTENNA_MASTERS and
+  ECO_MACRO_ANTENNA_MARGIN, b22eb15). On S39's GDS scripts/antenna_gds.sh
+  found 12 Ant.b markers at two gates of the profile SRAM's B_ADDR[0]
+  input: its pin diode joined the net only through Metal3, so the 220 um
+  of Metal2 from the pin had no diode (234.5 against 200), while
+  check_antennas read 189.58 and passed it. The stage then runs up to
+  ECO_FIX_ROUNDS (2) repair rounds while a check misses (0c941ff).
 - The gating proof gives the 1.3 copy of the sequencer the same DROPPED
   clear (tests/gating/seq_flag_clear.patch), and the committed func SDC view
   carries the new register names (4bd9fd9, 4e6a11f).
-- ``make signoff`` at 605bf93 laid out the chip (S39) and the channel (S38,
-  equal to S36) from an empty build, and ``make signoff`` at 5073c71 redid
-  the chip's last ECO stage (S41). S38 is SIGNOFF PASS; S41 is SIGNOFF
-  OPEN on the two standing rows alone, with setup +0.075 ns in func and
-  +0.446 ns in shift and capture, hold +0.035 ns, 22.50 mW and no TM2.bR
-  marker, and is open on the 12 antenna_gds markers in the profile SRAM
-  (run 017).
+- The release run of 1.7 is ``make signoff`` at 0c941ff, from an empty
+  build in a fresh clone, which laid out the channel (S43, stage outputs equal to S38's
+  and S36's) and the chip (S44, stage outputs equal to S39's through the
+  ECO rounds). S43 is SIGNOFF PASS; S44 is SIGNOFF OPEN on the two standing
+  rows alone, with setup +0.072 ns in func and +0.452 ns in shift and
+  capture, hold +0.031 ns, 22.50 mW, and no TM2.bR or antenna_gds marker.
+  Flat timing through the channel netlists reads hold -0.010 ns at fast at
+  channel 1's rep_word[50] and fails (run 017). The earlier runs of 1.7 are
+  S38 to S42.
 
 ## 1.6 (in progress)
 

@@ -9,9 +9,9 @@ phase removed, so coherent integration spans the full 32 ms. A host reaches
 every register and snapshot word through an IEEE 1149.1 TAP. The die has 48
 pads for a QFN-48.
 
-![Routed chip (run S41)](runs/chip_final_s41.png)
+![Routed chip (run S44)](runs/chip_final_s44.png)
 
-The picture shows the routed chip of run S41 (release 1.7) with its seal ring (fill left
+The picture shows the routed chip of run S44 (release 1.7) with its seal ring (fill left
 out): the pad ring, the eight banks in four rows around the 300 um centre
 gap, the four channel blocks in the middle band, the estimator's memories in
 the north strip and the empty north-east keep-out.
@@ -71,24 +71,21 @@ met by the other, lost with no flag, in the RTL of the host crossing: both
 DROPPED flags are now cleared only by the host or by RST_N and TRST_N low
 together (commit d0ab89a, record runs/017-release-1.7-e9-ring.rst). The
 chip's core ring lines on TopMetal2 are 5.0 um apart to meet the kit's
-recommended TM2.bR (605bf93). `make signoff` at 605bf93, from an empty
-build in a fresh clone, laid out S38 (channel) and S39 (chip). It found three
-faults, two of them mended after it: the committed func SDC view, whose register names
-the new RTL changed (4e6a11f), the gating proof's source check, which did
-not admit the E9 wiring (4bd9fd9), and antenna ratios over the kit's limit
-at two gates inside the profile SRAM beside its clock pin
-(scripts/antenna_gds.sh, 12 markers). The pin diodes leave clock nets out,
-so the last ECO stage now puts a diode beside every SRAM clock pin
-(5073c71),
-and `make signoff` ran again at 5073c71 in a copy of that build, where only
-the chip's last ECO stage, final check and GDS were redone (S41). The clock
-diodes did not remove the 12 markers: the gates are on the SRAM's
-B_ADDR[0] input, and the chip of 1.7 is open on them. S38 is **SIGNOFF PASS** (29
-passed), its stage outputs equal to S36's. S41 is SIGNOFF OPEN (30 passed),
-open only on its two standing rows, as 1.2 to 1.6 are, with the kit's extra
-rules clean: setup +0.075 ns in func and +0.446 ns in shift and capture,
-hold +0.035 ns, clock slew 78.9 ps, 22.50 mW. Beside the antenna markers,
-every other project check of S41's `make signoff` passes.
+recommended TM2.bR (605bf93). The last ECO stage puts a diode beside each
+SRAM clock pin (5073c71) and a buffer beside each SRAM input whose wire has
+no diode on its own layer and nears the antenna limit (b22eb15), and
+repeats its repair rounds while a check misses (0c941ff). The release run
+of 1.7 is `make signoff` at 0c941ff, from an empty build in a fresh clone,
+which laid out S43 (channel) and S44 (chip) in 228 minutes: 53 steps
+passed and 1 failed, flat_timing, whose hold at fast through channel 1's
+rep_word[50] pin is -0.010 ns on S44 where sign-off, through the channel's
+timing view, reads +0.031 ns (open items). S43's stage outputs equal
+S38's, and S44's equal S39's through the ECO rounds, by MD5. S43 is **SIGNOFF PASS** (29
+passed). S44 is SIGNOFF OPEN (30 passed), open only on its two standing
+rows, as 1.2 to 1.6 are, with the kit's extra rules clean: setup +0.072 ns
+in func and +0.452 ns in shift and capture, hold +0.031 ns, clock slew
+78.9 ps, 22.50 mW. scripts/antenna_gds.sh finds no marker on either
+level's GDS. The earlier runs of 1.7 (S38 to S42) are in run 017.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -111,6 +108,8 @@ every other project check of S41's `make signoff` passes.
 | 1.7 | channel | **SIGNOFF PASS** (S38, 29 passed, stage outputs equal to S36's) | none |
 | 1.7 | chip | SIGNOFF FAIL (S39, 29 passed, extra rules included), not signed off | committed func SDC view (now updated); TDO pad load; routing layer (tool); antenna_gds 12 markers (own check) |
 | 1.7 | chip with SRAM clock diodes | SIGNOFF OPEN (S41, 30 passed, extra rules included), not signed off | TDO pad load; routing layer (tool); antenna_gds 12 markers in the profile SRAM (own check) |
+| 1.7 (0c941ff) | channel | **SIGNOFF PASS** (S43, 29 passed, stage outputs equal to S38's) | none |
+| 1.7 (0c941ff) | chip | SIGNOFF OPEN (S44, 30 passed, extra rules included), not signed off | TDO pad load; routing layer (tool) |
 
 The earlier 1.4 runs S18 and S20 left the chip at SIGNOFF FAIL, S20 on clock
 slew alone (run 012, sections 5 and 5.1).
@@ -129,7 +128,7 @@ The outline of this freeze is:
 ## Targets and results
 
 Each figure names the run that produced it. Runs are listed in
-runs/README.rst. S38 is the channel's and S41 the chip's release 1.7 run
+runs/README.rst. S43 is the channel's and S44 the chip's release 1.7 run
 (section Status), and the project checks ran on their layouts in the same
 ``make signoff``. Release 1.4's figures (S21, S22) are in
 runs/012-release-1.4.rst and release 1.3's (S13 to S16) in
@@ -137,23 +136,23 @@ runs/011-release-1.3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.50 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S41, S38 |
-| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S38, S41 |
-| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S41 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and the hold arms of gated registers excluded) | S38, S41 |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S41, S38 |
-| channel setup and hold, every mode and corner | slack >= 0 | +0.116 ns setup (slow), +0.058 ns hold (fast) | S38 |
-| chip setup, every mode, slow corner | slack >= 0 | +0.075 ns in func, +0.446 ns in shift and capture | S41 |
-| chip hold, every mode and corner | slack >= 0 | +0.035 ns (fast, every mode) | S41 |
+| power, sign-off workload at 140 MHz | 41.0 mW or less (goal of 1.4) | **22.50 mW**, goal met (goals 4 of 4); each channel 3.452 mW (1.3: 45.57 mW and 3.815 mW) | S44, S43 |
+| full snapshot pass | at most 9,600 cycles | 9,360 cycles | bench `test=workload`, S43, S44 |
+| bank read latency | at most 4 cycles | 4 cycles | bench `test=latency`, S44 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (two unreachable default arms and the hold arms of gated registers excluded) | S43, S44 |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% in control at the chip, 100% and 100% in the channel | S44, S43 |
+| channel setup and hold, every mode and corner | slack >= 0 | +0.116 ns setup (slow), +0.058 ns hold (fast) | S43 |
+| chip setup, every mode, slow corner | slack >= 0 | +0.072 ns in func, +0.452 ns in shift and capture | S44 |
+| chip hold, every mode and corner | slack >= 0 | +0.031 ns (fast, every mode) | S44 |
 | clock gates | enables exact | 37 gates over 2,035 of 3,075 flip-flops at 1.4, every gated unit equal to its ungated 1.3 RTL by 4-induction (8 of 8 units) | tests/gating/prove.sh at 4bd9fd9 |
-| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S38, tests/e3, tests/e6 |
-| errata E1, E7 and E8 (release 1.5) | fixed in the RTL | tests/host_reset cases a to h pass; each fault of signoff/chip.toml fails it | S41's faults check (6 of 6) |
-| erratum E9 (release 1.7) | fixed in the RTL | cases i and j lose no write at seeds 1 to 3 (case j: 40 of 40 flagged in DROPPED of HOST); release 1.6's RTL loses 24, 22 and 23 of 40 in case i and 40 of 40 in case j, and each fault of keep_bad.sh fails its case | tests/host_reset, S41's faults check |
-| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.18% | S38, S41 |
-| clock slew | at most 150 ps at typ | channel 79.3 ps; chip 78.9 ps | S38, S41 |
-| DRC and LVS | clean, no waiver | channel clean; chip clean with the kit's extra rules (DRC 0, LVS passed); TM2.bR 0 markers (scripts/tm2_space.sh) | S38, S41 |
-| repeatability | every stage the same from an empty build | S38's 20 channel stage outputs equal S36's; the chip of 1.7 was built once | S38, run 017 |
-| size | about 31,000 cells | 48,015 synthesized at both levels (13,963 at the chip, 8,513 a channel) | S38, S41 |
+| errata E3 and E6 | fixed in the RTL | own tests pass, and fail with each fix taken out (faults of signoff/channel.toml) | S43, tests/e3, tests/e6 |
+| errata E1, E7 and E8 (release 1.5) | fixed in the RTL | tests/host_reset cases a to h pass; each fault of signoff/chip.toml fails it | S44's faults check (6 of 6) |
+| erratum E9 (release 1.7) | fixed in the RTL | cases i and j lose no write at seeds 1 to 3 (case j: 40 of 40 flagged in DROPPED of HOST); release 1.6's RTL loses 24, 22 and 23 of 40 in case i and 40 of 40 in case j, and each fault of keep_bad.sh fails its case | tests/host_reset, S44's faults check |
+| static IR drop | 2% chip, 1% channel, 3% together | channel 0.047%; chip 0.18% | S43, S44 |
+| clock slew | at most 150 ps at typ | channel 79.3 ps; chip 78.9 ps | S43, S44 |
+| DRC and LVS | clean, no waiver | channel clean; chip clean with the kit's extra rules (DRC 0, LVS passed); TM2.bR 0 markers (scripts/tm2_space.sh); antenna_gds 0 markers at both levels | S43, S44 |
+| repeatability | every stage the same from an empty build | S43's 20 channel stage outputs equal S38's (and so S36's); S44's chip stage outputs equal S39's from synthesis to the routed database (8 of 8) and in the ECO rounds' database (6_rounds.odb, by MD5); the 7 files of the last ECO stage and after differ, as that stage changed between them (runs/stage_checksums_1.7.txt) | S43, S44, run 017 |
+| size | about 31,000 cells | 48,015 synthesized at both levels (13,963 at the chip, 8,513 a channel) | S43, S44 |
 
 N_CHANNELS is 4, the count nearest the 31,000-cell estimate in the accepted
 range of 4 to 8 (run 001).
@@ -247,9 +246,9 @@ map and the worst sign-off paths of each level.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/decap_cells.txt | decap cell capacitance at three corners, generated by scripts/decap_cap.py |
 | runs/README.rst | table of runs and their records |
-| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of the release run (paths_chip_s29.txt, paths_chip_s31.txt, paths_chip_s35.txt, paths_chip_s37.txt and paths_chip_s41.txt: of S29, S31, S35, S37 and S41), generated |
+| runs/spare_cells.txt, runs/paths_*.txt | spare groups and worst sign-off paths of the release run (paths_chip_s29.txt, paths_chip_s31.txt, paths_chip_s35.txt, paths_chip_s37.txt, paths_chip_s41.txt and paths_chip_s44.txt: of S29, S31, S35, S37, S41 and S44), generated |
 | runs/power_breakdown_*.txt, runs/load_share_*.txt | power by group and unit, and register load shares, of releases 1.3 and 1.4, generated |
-| runs/stage_checksums.txt | checksums of every stage output of the two release builds, generated |
+| runs/stage_checksums.txt, runs/stage_checksums_1.7.txt | checksums of every stage output of two builds, generated: of release 1.4's two builds, and of S38 and S39's build against S43 and S44's (release 1.7) |
 | runs/clock_bank0.txt | bank 0's clock tree of S9 (release 1.1), generated |
 | CHANGES.md | release notes |
 
@@ -258,36 +257,36 @@ map and the worst sign-off paths of each level.
 The two standing misses, TDO pad load and routing layers, stand in
 `signoff/pending` with their reasons. Open in release 1.7:
 
-- **Antenna markers in the profile SRAM (own check):**
-  scripts/antenna_gds.sh finds 12 markers on S39's and S41's GDS, Ant.b on
-  Metal2 to TopMetal2, at two gates inside the profile SRAM (1701.95 to
-  1702.08, 2252.24 to 2254.825 um), and none on S37's. Traced in the SRAM's
-  GDS, the gates join its B_ADDR[0] pin over 32 um of the SRAM's own
-  Metal2. That net has its pin diode 14 um below the pin, joined to the
-  pin's Metal2 through Via1 in S41's GDS, yet the check counts no diode for
-  it on any layer, and its route runs 191 um on Metal2,
-  210 um on Metal3 and 322 um on Metal4 (S37: 14, 2 and 111 um). Why the
-  diode does not count was not found. A diode on the B_CLK net (S41)
-  changed nothing. Sign-off's antenna check, which sees the SRAM only
-  through its LEF, passes.
-- **Release 1.7 layout (S38, S41):** besides the antenna markers, S41 is
-  open only on the TDO pad load and the routing layer row (run 017). Its
-  func setup margin is +0.075 ns at the slow corner, against S37's
-  +0.572 ns.
-- **Runs of make signoff:** the `make signoff` at 605bf93 that laid out S38
-  and S39 from an empty build failed on the committed func SDC view, the
-  gating proof's source check and antenna_gds. The first two were mended
-  after it. S41's `make signoff` at 5073c71 ran in a copy of that build,
-  where only the chip's last stages were redone, so its layout does not
-  come from an empty build at that commit. The chip of 1.7 was built once,
-  and no second chip build was compared by checksum.
+- **Flat hold at a channel pin (S44):** scripts/flat_timing.sh, which times
+  the chip through the channel netlists, reads hold -0.010 ns at the fast
+  corner in func, shift and capture, from u_core.u_xbar.rep_rdata[50]_reg
+  to channel 1's rep_word_q[50]_reg; sign-off, through the channel's timing
+  view, reads +0.031 ns there. The last ECO stage puts a delay cell at each
+  channel pin under 0.10 ns of hold before its own route, but its first
+  repair round then buffered the register's output for a 0.30 pF load
+  (eco_drive_013161), which made the path faster, and the repair rounds
+  judge hold only against sign-off's margin. So S44 does not meet every
+  figure stated before: S41's flat timing was met. Run 017 section 6.
+- **Release 1.7 layout (S43, S44):** besides the flat hold, S44 is open
+  only on the TDO pad load and the routing layer row (run 017). Its func
+  setup margin is +0.072 ns at the slow corner, against S37's +0.572 ns,
+  and its hold +0.031 ns.
+- **SRAM inputs near the antenna limit:** the last ECO stage judges an SRAM
+  input's wire by check_antennas, which reads less wire than the GDS holds
+  (189.58 where antenna_gds.sh read 234.5 on S41's B_ADDR[0]), and buffers
+  a pin over 70% of the limit without a diode. The margin rests on that one
+  net; a pin under 70% whose GDS ratio is over the limit would show only in
+  antenna_gds.sh, a step of `make signoff`. The channel blocks' inputs are
+  not judged this way, since their abstract gives check_antennas no gate
+  area.
 - **Fill spacing across the block edges:** sign-off's DRC takes the channel
   out of the chip as a black box and sees neither side of the chip wire to
   channel fill spacing that release 1.5 broke; scripts/edge_drc.py stands
   in, over a band of 6 um around each block and SRAM only. Release 1.5's
   faults lay 1.6 to 2.9 um inside the outline.
 - **Antennas on the GDS:** scripts/antenna_gds.sh finds no marker on the
-  GDS of S36 to S38, and the 12 above on S39's and S41's. Release 1.5's
+  GDS of S36 to S38, S42, S43 and S44, and 12 on S39's and S41's, at the
+  profile SRAM's B_ADDR[0] input (run 017). Release 1.5's
   GDS, on which the first faults were measured, is not on this machine, so
   the check was not seen to find those. The diode step of the detailed
   route leaves out clock pins and tie-driven pins, and reports 0 clock pins
@@ -295,16 +294,18 @@ The two standing misses, TDO pad load and routing layers, stand in
   stage puts diodes at the SRAMs' clock pins, but the channel blocks'
   clock pins have none.
 - **S35's global route** ended with 91 overflows in the column between the
-  channel stacks, S37's with 46 and S39's with 101, which detailed routing
-  clears; the flow
+  channel stacks, S37's with 46 and S39's and S44's with 101, which
+  detailed routing clears; the flow
   routes with `-allow_congestion`.
 - **ECO stage convergence:** each ECO round and the last stage's repair
   round buffer nets that are over their limits, and the faster nets then
   break hold at the channel pins of the same nets, which the next step
-  mends. S29, S31, S35, S37, S39 and S41 ended at +0.030, +0.032, +0.031,
-  +0.039, +0.036 and +0.035 ns of hold after the last stage's test steps;
-  S39's needed two delay cells in its test step, after a shift hold of
-  -0.012 ns.
+  mends. S29, S31, S35, S37, S39, S41 and S44 ended at +0.030, +0.032,
+  +0.031, +0.039, +0.036, +0.035 and +0.031 ns of hold after the last
+  stage's test steps; S39's needed two delay cells in its test step, after
+  a shift hold of -0.012 ns, and S44's first repair round read -0.015 ns
+  after its two buffers' route, which its shift test step mended with two
+  delay cells. S44's second round found nothing to repair.
   The last check in each mode after the last step is the final database's
   own extraction, not a further repair.
 - **Host reset coverage:** a read cut by TRST_N alone returns RDATA 0 with
