@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 017-release-1.7-e9-ring.rst : runs S38 to S44, erratum E9 and TM2.bR
+.. 017-release-1.7-e9-ring.rst : runs S38 to S45, erratum E9 and TM2.bR
 .. ===========================================================================
 
 ======================================================================
@@ -32,6 +32,8 @@ S42    chip      b22eb15     ``make chip-final`` in a copy of S41's build: the l
 S43    channel   0c941ff     ``make signoff`` from an empty build in a fresh clone,
                              the channel's part
 S44    chip      0c941ff     the same ``make signoff``, the chip's part
+S45    chip      0c941ff     flow/scripts/eco_fix.tcl once more on a copy of S44's
+                             last database, with the stage's checks and final step
 =====  ========  ==========  ==========================================================
 
 1. Erratum E9
@@ -107,7 +109,7 @@ the core (605bf93). tests/cases/tm2_space_bad.sh is the check's failing case:
 the two lines 3.0 um apart give one marker and fail, 5.0 um apart pass.
 
 3. make signoff at 605bf93 (S38, S39)
-====================================
+=====================================
 
 ``make signoff`` ran from an empty build in a fresh clone at 605bf93, with
 the lock in place, in 221 minutes: 50 steps passed and 4 failed.
@@ -274,8 +276,8 @@ round's repair (0c941ff). A ``make signoff`` at b22eb15, started beside
 S42, was stopped in its channel stages when S42's repair round read
 -0.015 ns, and has no run name.
 
-6. make signoff at 0c941ff (S43, S44)
-=====================================
+6. make signoff at 0c941ff (S43, S44), and S45
+==============================================
 
 ``make signoff`` ran from an empty build in a fresh clone at 0c941ff, with
 the lock in place, in 228 minutes (13,651 s): 53 steps passed and 1
@@ -302,7 +304,7 @@ sign-off     (TDO pad load, routing tool row): setup +0.072 ns (func,
              with the kit's extra rules 0 markers (1,209 s), LVS clean
              (649 s), crossings 22 of 22, faults 6 of 6, mutants 2 of 2,
              cell area 439,656 um2
-antenna_gds chip: 0 markers (683 s, 8 threads); channel: 0 markers (82 s)
+antenna_gds  chip: 0 markers (683 s, 8 threads); channel: 0 markers (82 s)
 ============ ================================================================
 
 flat-timing failed: through the channel netlists, hold at the fast corner
@@ -321,6 +323,22 @@ between the two builds. chip_final_s44.png in this folder is
 S44's routed chip, drawn by the GDS stage, and paths_chip_s44.txt its worst
 sign-off paths.
 
+S45 ran flow/scripts/eco_fix.tcl once more on a copy of S44's build at
+0c941ff, from the last stage's database after its repair rounds and with
+their parasitics, then the stage's checks in the three modes and its final
+step, through a make file outside the tree that calls the stage's own
+commands; ``make`` has no target for it. The stage found 23 channel pins
+under 0.10 ns of hold by the view (rep_word[50] of channel 1 at
++0.031 ns, 6 of them on the same nets as listed pins), put a delay cell
+at each and routed them, with no other change: setup +0.077 ns, hold
++0.035 ns, no pin over slew or load, cell area 439,991 um2. Sign-off's
+parasitics and slack checks alone on S45 (``signoff run --only
+parasitics,slack``) passed with setup +0.077 ns and hold +0.035 ns, and
+flat_timing.sh at the fast corner on them met hold in every mode: +0.035
+ns, +0.065 ns through a channel pin. The other checks and the GDS were not
+run on S45. The flow does not yet run the stage's channel pin rule after
+its repair rounds, so S44 stays the release layout, open on its flat hold.
+
 7. Continuous integration
 =========================
 
@@ -335,7 +353,9 @@ pending text.
 
 - S44's flat hold of -0.010 ns at channel 1's rep_word[50] (section 6):
   the project's flat_timing check fails on the release layout, so S44 does
-  not meet every figure stated before.
+  not meet every figure stated before. S45 shows that the last stage's
+  channel pin rule, run once more after the repair rounds, mends it; the
+  flow does not run it there yet.
 
 - The last ECO stage judges an SRAM input by check_antennas, which read
   189.58 where the GDS read 234.5, and buffers a pin over 70% of the limit

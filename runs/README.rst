@@ -546,6 +546,15 @@ folder.
      - 101 global
      - 0 (deck)
      - 439,656
+   * - S45
+     - chip
+     - 1.7, last ECO stage again
+     - +0.077
+     - 0.000
+     - +0.035 fast
+     - 101 global
+     - 0 (router)
+     - 439,991
 
 Records:
 
@@ -583,7 +592,7 @@ Records:
 * 016-release-1.6-fill-antenna.rst: S36 and S37, the channel's abstract over
   its whole outline, antenna diodes at the blocks' and SRAMs' pins, the
   kit's extra rules at the chip, and the GDS checks antenna_gds and edge_drc.
-* 017-release-1.7-e9-ring.rst: S38 to S44, erratum E9 in the host
+* 017-release-1.7-e9-ring.rst: S38 to S45, erratum E9 in the host
   crossing's DROPPED flags, the core ring on TopMetal2 5.0 um apart for
   TM2.bR, ``make signoff`` from an empty build, diodes at the SRAM clock
   pins, and buffers at SRAM inputs whose pin diode joins through the layer
@@ -638,7 +647,10 @@ chip-final`` at b22eb15 in a copy of S41's build, which redid the chip's
 last ECO stage and GDS from S39's ECO rounds; its figures are the stage's
 final check. S43 and S44 ran ``make signoff`` at 0c941ff from an empty
 build in a fresh clone; S43, the channel, has S38's stage checksums and no
-row, and S44's chip stages equal S39's through the ECO rounds. From R2 on,
+row, and S44's chip stages equal S39's through the ECO rounds. S45 is
+flow/scripts/eco_fix.tcl once more, with the stage's checks and final step,
+on a copy of S44's build at 0c941ff, outside make's stages (run 017,
+section 6). From R2 on,
 slacks are extracted with the sign-off corner spread (capacitance 1.12 at
 slow, 0.88 at fast).
 

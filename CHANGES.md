@@ -50,8 +50,8 @@ a new layout of the chip from an empty build. The channel is unchanged.
   rows alone, with setup +0.072 ns in func and +0.452 ns in shift and
   capture, hold +0.031 ns, 22.50 mW, and no TM2.bR or antenna_gds marker.
   Flat timing through the channel netlists reads hold -0.010 ns at fast at
-  channel 1's rep_word[50] and fails (run 017). The earlier runs of 1.7 are
-  S38 to S42.
+  channel 1's rep_word[50] and fails (run 017). The other runs of 1.7 are
+  S38 to S42 and S45.
 
 ## 1.6 (in progress)
 

@@ -85,7 +85,7 @@ passed). S44 is SIGNOFF OPEN (30 passed), open only on its two standing
 rows, as 1.2 to 1.6 are, with the kit's extra rules clean: setup +0.072 ns
 in func and +0.452 ns in shift and capture, hold +0.031 ns, clock slew
 78.9 ps, 22.50 mW. scripts/antenna_gds.sh finds no marker on either
-level's GDS. The earlier runs of 1.7 (S38 to S42) are in run 017.
+level's GDS. The other runs of 1.7 (S38 to S42, S45) are in run 017.
 
 | release | level | verdict | open |
 |---|---|---|---|
@@ -266,7 +266,11 @@ The two standing misses, TDO pad load and routing layers, stand in
   repair round then buffered the register's output for a 0.30 pF load
   (eco_drive_013161), which made the path faster, and the repair rounds
   judge hold only against sign-off's margin. So S44 does not meet every
-  figure stated before: S41's flat timing was met. Run 017 section 6.
+  figure stated before: S41's flat timing was met. Run 017 section 6. In
+  S45, the stage's own script run once more on a copy of S44's last
+  database put delay cells at 23 channel pins, and flat timing at fast then
+  read hold +0.035 ns (+0.065 ns through a channel pin); the flow does not
+  run that rule after its repair rounds yet, and S45 had no full sign-off.
 - **Release 1.7 layout (S43, S44):** besides the flat hold, S44 is open
   only on the TDO pad load and the routing layer row (run 017). Its func
   setup margin is +0.072 ns at the slow corner, against S37's +0.572 ns,
