@@ -344,9 +344,9 @@ its repair rounds, so S44 stays the release layout, open on its flat hold.
 
 ``.ci/run`` in a clean clone with an empty HOME passed 29 of 31 steps at
 48a023d (1,496 s), failing on gating and gating-bad as above, and 31 of 31
-at 4bd9fd9 (1,577 s), at 5073c71 (1,598 s), at 56280a0 (1,501 s) and at
-0c941ff (1,557 s). The commits after 0c941ff change documents, records and
-pending text.
+at 4bd9fd9 (1,577 s), at 5073c71 (1,598 s), at 56280a0 (1,501 s), at
+0c941ff (1,557 s), at 0c0544e (1,477 s) and at 42f2a12 (1,524 s). The
+commits after 0c941ff change documents, records and pending text.
 
 8. Open
 =======
